@@ -1,0 +1,35 @@
+// Reset synchronizer: rst_n_in is asynchronous and active low; rst is active high and
+// synchronous to clk. Two synchronizer stages take the assertion asynchronously and the
+// release synchronously; two ordinary stages behind them make the assertion synchronous
+// as well, so every flop of the domain sees rst change on the same timed edge.
+// In test_mode the synchronizer is bypassed: rst = ~rst_n_in.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic meta_n_q;
+  logic sync_n_q;
+  logic stage3_n_q;
+  logic stage4_n_q;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta_n_q <= 1'b0;
+      sync_n_q <= 1'b0;
+    end else begin
+      meta_n_q <= 1'b1;
+      sync_n_q <= meta_n_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_n_q <= sync_n_q;
+    stage4_n_q <= stage3_n_q;
+  end
+
+  assign rst = test_mode ? ~rst_n_in : ~stage4_n_q;
+
+endmodule

@@ -1,0 +1,25 @@
+// 128x64 single-port SRAM, disabled during scan shift
+module sram_128x64 (
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [6:0]    addr,
+  input  logic [63:0]   wdata,
+  output logic [63:0]   rdata
+);
+
+  logic enable;
+
+  assign enable = ce & ~scan_en;
+
+  fakeram7_128x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule

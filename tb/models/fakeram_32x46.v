@@ -1,0 +1,34 @@
+// Behavioural model of fakeram_32x46: a write stores its data
+module fakeram_32x46 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+  output reg [45:0] rd_out;
+  input [4:0] addr_in;
+  input we_in;
+  input [45:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [45:0] mem [0:31];
+  integer row;
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^{we_in, addr_in}) === 1'bx) begin
+        for (row = 0; row < 32; row = row + 1)
+          mem[row] <= 'x;
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
