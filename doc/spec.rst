@@ -178,8 +178,12 @@ other codes     always                                       none               
 
 ``now + param`` and ``xid + 1`` wrap at 32 bits. Every update reads and
 writes the whole record, including the rows that change nothing. A request
-whose key finds no host, or whose host has ``enabled`` = 0, is a miss: the
-record is not read or written and the reply's action is miss.
+whose key finds no host is a miss: it takes no grant, no record is read or
+written, and the reply's action is miss. A request for a host whose record has
+``enabled`` = 0 is a miss too, but it has already taken its grant, so its
+record is read and written back unchanged like any other result. It must be:
+a request for the same host granted in the next three cycles skips its read
+and starts from that result.
 
 Misses and unexpected requests are counted (``MISS_COUNT``,
 ``UNEXPECTED_COUNT``). Software decides what to do with a host whose DHCP
@@ -375,7 +379,10 @@ latency.
 
 A held SRAM stage keeps its read. The fakeram macros drive X on their outputs
 after any cycle with chip enable low, so a held stage keeps chip enable high
-and its address register frozen, and reads the same row again each cycle.
+and reads the same row again each cycle. The row must be that of the request
+whose data is at the macro's output, not that of the request behind it in the
+address register, so while the hold is high the macro's address and chip
+enable come from the read stage's own node and valid flag.
 
 Pipeline and latency
 ====================
@@ -508,8 +515,9 @@ enters a ``reset_sync`` of four flops in its own domain: two synchronizer
 stages and two ordinary stages. The two ordinary stages make assertion
 synchronous as well as release, so that every flop sees the reset on the same
 timed clock edge and no bank write can survive with half its address cleared.
-The internal reset therefore asserts 3 to 4 cycles after the pin falls and
-releases 3 to 4 cycles after it rises. Flops reset synchronously from the
+The first two stages clear as soon as the pin falls, so the internal reset
+asserts 1 to 2 cycles after the pin falls, on a clock edge, and releases 3 to
+4 cycles after it rises. Flops reset synchronously from the
 internal reset, since ASAP7 scan flops have no reset pin. In ``test_mode`` the
 synchronizer is bypassed so that the tester controls reset directly.
 
