@@ -1,0 +1,182 @@
+# Viola-HPR, one flat level. Variants: func (default) and shift, for power and drop.
+include = ["signoff/viola_hpr.limits.toml", "signoff/power_$variant.limits.toml"]
+name = "viola_hpr-$variant"
+design = "design.json"
+# Over 100,000 cells in one level
+patience = 2
+
+[vars]
+variant = "func"
+
+[files]
+synth = "build/flow/synth/viola_hpr.v"
+def = "build/flow/route/viola_hpr.def"
+gds = "build/flow/final/viola_hpr.gds"
+
+# Modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SRAMs: the kit's views, with our own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+# Port drivers and loads
+[[timing.port]]
+name = ["req*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rsp*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = ["ahb_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = ["clk", "hclk", "rst_n", "hresetn"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Ports outside their own mode
+# Sign-off wants a budget on every port in every mode. While the chains shift
+# the functional ports get the scan ports' 4 ns on their phase clock, and in
+# func and capture the scan ports get the request ports' 40% of the clk period.
+[[timing.port]]
+name = ["req*", "rsp*", "ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.276]
+output_ns = [0.0, 0.276]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops and the chains are stitched in the layout; the RTL ties scan_out low"
+
+# Crossings between clk and hclk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous resets, each into its own reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.xreq_q", "u_config.xack_q", "u_rst_sync.stage4_n_q"]
+reason = "request and acknowledge of the AHB handshake, and the core reset seen by the AHB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.xop_q", "u_ahb.xoffset_q", "u_ahb.xwdata_q", "u_ahb.data_reg", "u_config.xerror_q", "u_config.xrdata_q", "u_config.xrdata_wide_q"]
+reason = "held by the handshake until the synchronized request or acknowledge takes it"
+
+# Feed points: the M9 straps under each 16 um bump pad, as flow/pdn.tcl builds them
+[power]
+sources.VDD = [
+  ["M9", 16.160, 27.660],
+  ["M9", 8.160, 27.660],
+  ["M9", 16.160, 127.660],
+  ["M9", 8.160, 127.660],
+  ["M9", 16.160, 227.660],
+  ["M9", 8.160, 227.660],
+  ["M9", 16.160, 327.660],
+  ["M9", 8.160, 327.660],
+  ["M9", 64.160, 77.660],
+  ["M9", 56.160, 77.660],
+  ["M9", 64.160, 177.660],
+  ["M9", 56.160, 177.660],
+  ["M9", 64.160, 277.660],
+  ["M9", 56.160, 277.660],
+  ["M9", 112.160, 27.660],
+  ["M9", 104.160, 27.660],
+  ["M9", 112.160, 127.660],
+  ["M9", 104.160, 127.660],
+  ["M9", 112.160, 227.660],
+  ["M9", 104.160, 227.660],
+  ["M9", 112.160, 327.660],
+  ["M9", 104.160, 327.660],
+  ["M9", 168.160, 77.660],
+  ["M9", 160.160, 77.660],
+  ["M9", 168.160, 177.660],
+  ["M9", 160.160, 177.660],
+  ["M9", 168.160, 277.660],
+  ["M9", 160.160, 277.660],
+  ["M9", 216.160, 27.660],
+  ["M9", 208.160, 27.660],
+  ["M9", 216.160, 127.660],
+  ["M9", 208.160, 127.660],
+  ["M9", 216.160, 227.660],
+  ["M9", 208.160, 227.660],
+  ["M9", 216.160, 327.660],
+  ["M9", 208.160, 327.660],
+]
+sources.VSS = [
+  ["M9", 12.160, 77.660],
+  ["M9", 4.160, 77.660],
+  ["M9", 12.160, 177.660],
+  ["M9", 4.160, 177.660],
+  ["M9", 12.160, 277.660],
+  ["M9", 4.160, 277.660],
+  ["M9", 68.160, 27.660],
+  ["M9", 60.160, 27.660],
+  ["M9", 68.160, 127.660],
+  ["M9", 60.160, 127.660],
+  ["M9", 68.160, 227.660],
+  ["M9", 60.160, 227.660],
+  ["M9", 68.160, 327.660],
+  ["M9", 60.160, 327.660],
+  ["M9", 116.160, 77.660],
+  ["M9", 108.160, 77.660],
+  ["M9", 116.160, 177.660],
+  ["M9", 108.160, 177.660],
+  ["M9", 116.160, 277.660],
+  ["M9", 108.160, 277.660],
+  ["M9", 164.160, 27.660],
+  ["M9", 156.160, 27.660],
+  ["M9", 164.160, 127.660],
+  ["M9", 156.160, 127.660],
+  ["M9", 164.160, 227.660],
+  ["M9", 156.160, 227.660],
+  ["M9", 164.160, 327.660],
+  ["M9", 156.160, 327.660],
+  ["M9", 212.160, 77.660],
+  ["M9", 204.160, 77.660],
+  ["M9", 212.160, 177.660],
+  ["M9", 204.160, 177.660],
+  ["M9", 212.160, 277.660],
+  ["M9", 204.160, 277.660],
+]
