@@ -81,11 +81,11 @@
    "tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=protocol",
-   "+test=random",
+   "+test=random +seed=1",
    "+test=collide",
    "+test=backpressure",
    "+test=ahb",

@@ -110,7 +110,7 @@ offset  register             access domain meaning
 0x028   ``DATA2``            RW     hclk   staging bits 95:64
 0x02C   ``DATA3``            RW     hclk   staging bits 127:96
 0x030   ``COMMAND``          RW     both   a write starts an access (below); a read returns the last
-                                           command written. Reset 0.
+                                           command that ended OKAY. Reset 0.
 0x040   ``REQ_COUNT0``       RO     clk    requests accepted on port 0; 0x044 to 0x04C ports 1 to 3
 0x050   ``RSP_COUNT0``       RO     clk    replies sent on port 0; 0x054 to 0x05C ports 1 to 3
 0x060   ``MISS_COUNT``       RO     clk    replies with action miss
@@ -207,8 +207,9 @@ reset              minimum length    seen at the ports
                    cycles            and stay low until 2 to 6 cycles after ``rst_n`` rises. Requests accepted
                                      before then and not yet answered are lost without a reply. AHB accesses
                                      that need the core end with ERROR from 6 ``hclk`` cycles after ``rst_n``
-                                     falls until 6 ``hclk`` cycles after it rises; one in flight at the start of
-                                     the reset ends with ERROR. Tables, tree keys and host records keep their
+                                     falls until it rises, and one in flight at the start of the reset ends with
+                                     ERROR. In the 6 ``hclk`` and 6 ``clk`` cycles after the rise an access may
+                                     end either way; after them it works. Tables, tree keys and host records keep their
                                      contents, except for host updates still in the write buffers (at most one
                                      per bank). ``CONTROL``, ``MAC_BASE``, ``NOW`` and counters are reset.
 ``hresetn``        8 ``hclk``        ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from 4 cycles after

@@ -331,7 +331,11 @@ first reads the macro, each later one forwards the previous result through the
 one-cycle loop, and the buffer writes the macro in the cycles without a read.
 The bank is never booked for writes, so the burst costs the other lane nothing
 unless that lane wants the same bank in the same cycle, in which case the two
-alternate.
+alternate. The burst lane pays more: each foreign host that the other lane
+brings to the burst's bank costs it the contention cycle and, since the buffer
+then holds two hosts in turn, up to two eviction cycles. With spread hosts on
+the other lane (one visit to the bank in 16 cycles) the spread lane keeps
+15/16 of its rate and the burst lane about 0.8.
 
 Host access by software
 -----------------------

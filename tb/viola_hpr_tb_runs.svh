@@ -1,0 +1,1608 @@
+// Runs of the Viola-HPR testbench, included in viola_hpr_tb
+
+  // Shared stimulus
+
+  function automatic request_t make_request(logic [3:0] opcode, logic [63:0] key, logic [31:0] xid,
+                                            logic [11:0] param);
+    request_t desc;
+    desc.opcode = opcode;
+    desc.key = key;
+    desc.sender_mac = test_random.mac();
+    desc.xid = xid;
+    desc.param = param;
+    return desc;
+  endfunction
+
+  // Keys that every layout answers with a miss
+  task automatic set_miss_keys();
+    generator.miss_keys.delete();
+    generator.miss_keys.push_back(64'd0);
+    generator.miss_keys.push_back(bench_layout::ipv4_key(12'h000, 10, 0, 0, 0) - 64'd1);
+    generator.miss_keys.push_back(bench_layout::ipv4_key(12'h000, 10, 0, 0, 5));
+    generator.miss_keys.push_back(bench_layout::ipv4_key(12'h000, 10, 0, 0, 6));
+    generator.miss_keys.push_back(bench_layout::ipv4_key(12'h000, 10, 0, 0, 64));
+    generator.miss_keys.push_back(bench_layout::ipv4_key(12'h000, 10, 0, 1, 64));
+    generator.miss_keys.push_back(bench_layout::ipv4_key(12'h000, 10, 0, 3, 1));
+    generator.miss_keys.push_back(bench_layout::ipv4_key(12'h000, 10, 0, 4, 3));
+    generator.miss_keys.push_back(bench_layout::ipv4_key(12'h000, 10, 0, 7, 0));
+    generator.miss_keys.push_back({12'h003, 52'h1_2345_6789_0008});
+    generator.miss_keys.push_back({12'h006, 52'h4_0000_0000_0000});
+    generator.miss_keys.push_back({12'h100, 52'h5});
+    generator.miss_keys.push_back({12'hFFE, 52'hF_FFFF_FFFF_FF10});
+    generator.miss_keys.push_back({12'hFFF, 52'hF_FFFF_FFFF_FFFE});
+  endtask
+
+  function automatic void host_range(ref int list [$], input int first, input int count);
+    for (int h = first; h < first + count; h++)
+      list.push_back(h);
+  endfunction
+
+  task automatic write_hosts(int list [$]);
+    foreach (list[i])
+      write_host(list[i], random_record(test_random));
+  endtask
+
+  task automatic check_hosts(int list [$]);
+    foreach (list[i])
+      check_host(list[i]);
+  endtask
+
+  // Realistic mix of the workload: mostly requests that send
+  function automatic logic [3:0] workload_opcode(bench_random random);
+    int roll;
+    roll = random.range(0, 99);
+    if (roll < 22) return OP_ARP_REQUEST;
+    if (roll < 38) return OP_NS;
+    if (roll < 62) return OP_ECHO_REQUEST;
+    if (roll < 72) return OP_LEASE_TICK;
+    if (roll < 77) return OP_ARP_REPLY;
+    if (roll < 82) return OP_NA;
+    if (roll < 89) return OP_DHCP_OFFER;
+    if (roll < 94) return OP_DHCP_ACK;
+    if (roll < 98) return OP_DHCP_NAK;
+    return 4'hC;
+  endfunction
+
+  task automatic expect_all_rows();
+    for (int row = 0; row < ROW_COUNT; row++)
+      if (scoreboard.row_hits[row] == 0)
+        bench_log::error($sformatf("bench: update row '%s' was never exercised", row_name(update_row_e'(row))));
+  endtask
+
+  // Steps of a dependent sequence on one port, with xids that follow the record
+  typedef enum int {XID_MATCH, XID_OTHER, XID_RANDOM, XID_GIVEN} xid_choice_e;
+
+  task automatic push_step(int port, int host, ref host_record_t record, input logic [3:0] opcode,
+                           input xid_choice_e choice, input logic [11:0] param, input logic [31:0] given = '0);
+    request_t desc;
+    host_record_t next;
+    logic [3:0] action;
+    logic [3:0] template_id;
+    logic [31:0] xid;
+    case (choice)
+      XID_MATCH: xid = record.xid;
+      XID_OTHER: xid = record.xid ^ 32'h0000_5A00;
+      XID_GIVEN: xid = given;
+      default: xid = test_random.next32();
+    endcase
+    desc = make_request(opcode, layout.key_of(host), xid, param);
+    drivers[port].push(desc);
+    void'(protocol_update(record, desc, scoreboard.now, next, action, template_id));
+    record = next;
+  endtask
+
+  // Run protocol: every row of the update table, the range rules and the checksum
+
+  task automatic run_protocol();
+    int hosts [$];
+    host_record_t records [$];
+    request_t requests [$];
+    host_record_t record;
+    int host;
+    int port;
+    logic [3:0] opcodes [$];
+    logic [31:0] now_value;
+    logic [31:0] lease_offsets [6];
+    logic [63:0] keys [$];
+    int key_hosts [$];
+
+    bring_up();
+    set_miss_keys();
+    now_value = scoreboard.now;
+
+    // Worked example of the checksum: the eight words sum to 0x1E9F
+    if (reply_checksum(64'h0000_0000_0A00_0005, 32'h0000_1234, 10'd1, 48'h0200_0000_0065) !== 16'hE160)
+      bench_log::error("model: checksum of the worked example is not 0xE160");
+
+    // One host for each single-request case
+    host = 256;
+    opcodes = '{OP_ARP_REQUEST, OP_NS, OP_ARP_REPLY, OP_NA};
+    foreach (opcodes[i])
+      for (int nbr = 0; nbr < 4; nbr++) begin
+        record = random_record(test_random);
+        record.nbr = 2'(nbr);
+        hosts.push_back(host++);
+        records.push_back(record);
+        requests.push_back(make_request(opcodes[i], '0, test_random.next32(), 12'(test_random.next32())));
+      end
+    opcodes = '{OP_DHCP_OFFER, OP_DHCP_ACK, OP_DHCP_NAK};
+    foreach (opcodes[i])
+      for (int dhcp = 0; dhcp < 8; dhcp++)
+        for (int match = 0; match < 2; match++) begin
+          record = random_record(test_random);
+          record.dhcp = 3'(dhcp);
+          hosts.push_back(host++);
+          records.push_back(record);
+          requests.push_back(make_request(opcodes[i], '0, match ? record.xid : record.xid + 32'h100,
+                                          12'(test_random.next32())));
+        end
+    for (int i = 0; i < 3; i++) begin
+      record = random_record(test_random);
+      if (i == 0)
+        record.seq = 10'd1023;
+      hosts.push_back(host++);
+      records.push_back(record);
+      requests.push_back(make_request(OP_ECHO_REQUEST, '0, test_random.next32(), 12'(test_random.next32())));
+    end
+    foreach (opcodes[i]) begin
+      record = random_record(test_random);
+      record.xid = 32'hFFFF_FFFF;
+      record.dhcp = DHCP_REQUESTING;
+      hosts.push_back(host++);
+      records.push_back(record);
+      requests.push_back(make_request(opcodes[i], '0, 32'hFFFF_FFFF, 12'hFFF));
+    end
+
+    // Lease ticks in every DHCP state, and the edges of the signed expiry test
+    for (int dhcp = 0; dhcp < 8; dhcp++) begin
+      record = random_record(test_random);
+      record.dhcp = 3'(dhcp);
+      if (dhcp == 0)
+        record.xid = 32'hFFFF_FFFF;
+      hosts.push_back(host++);
+      records.push_back(record);
+      requests.push_back(make_request(OP_LEASE_TICK, '0, test_random.next32(), 12'(test_random.next32())));
+    end
+    lease_offsets = '{32'h0, 32'h1, 32'hFFFF_FFFF, 32'h7FFF_FFFF, 32'h8000_0000, 32'h8000_0001};
+    foreach (lease_offsets[i]) begin
+      record = random_record(test_random);
+      record.dhcp = DHCP_BOUND;
+      record.lease = now_value + lease_offsets[i];
+      hosts.push_back(host++);
+      records.push_back(record);
+      requests.push_back(make_request(OP_LEASE_TICK, '0, test_random.next32(), 12'(test_random.next32())));
+    end
+
+    // Codes outside the table
+    opcodes = '{4'h0, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
+    foreach (opcodes[i]) begin
+      hosts.push_back(host++);
+      records.push_back(random_record(test_random));
+      requests.push_back(make_request(opcodes[i], '0, test_random.next32(), 12'(test_random.next32())));
+    end
+
+    // Disabled hosts miss and keep their record
+    opcodes = '{OP_ARP_REQUEST, OP_LEASE_TICK, OP_ECHO_REQUEST, OP_NA};
+    foreach (opcodes[i]) begin
+      record = random_record(test_random);
+      record.enabled = 1'b0;
+      record.nbr = NBR_INCOMPLETE;
+      hosts.push_back(host++);
+      records.push_back(record);
+      requests.push_back(make_request(opcodes[i], '0, test_random.next32(), 12'(test_random.next32())));
+    end
+
+    foreach (hosts[i])
+      write_host(hosts[i], records[i]);
+    port = 0;
+    foreach (hosts[i]) begin
+      requests[i].key = layout.key_of(hosts[i]);
+      drivers[port].push(requests[i]);
+      port = (port + 1) % 4;
+    end
+    drain();
+    check_hosts(hosts);
+
+    // Keys through every kind of range, the strided one included
+    keys = '{bench_layout::ipv4_key(12'h000, 10, 0, 0, 0), bench_layout::ipv4_key(12'h000, 10, 0, 0, 4),
+             bench_layout::ipv4_key(12'h000, 10, 0, 0, 60), bench_layout::ipv4_key(12'h000, 10, 0, 5, 7),
+             bench_layout::ipv4_key(12'h000, 10, 0, 5, 8), {12'h007, 52'h8_0000_0000_FFFE},
+             {12'h005, 52'h0_0300_0000_0000}, {12'h006, 52'h8_0000_0000_0000}, {12'h800, 52'h5},
+             {12'hA00, 52'h8}, {12'hFFE, 52'hF_FFFF_FFFF_FF0F}, {12'h003, 52'h1_2345_6789_0030},
+             {12'h003, 52'h1_2345_6789_13F0}, {12'h012, 52'h0_0000_C0A8_000F},
+             bench_layout::ipv4_key(12'h000, 10, 0, 3, 126), bench_layout::ipv4_key(12'h000, 10, 0, 6, 248)};
+    key_hosts = '{100, 101, 115, 4095, 0, 3998, 2051, 2101, 3505, 3566, 3615, 1027, 1151, 2359, 191, 223};
+    foreach (key_hosts[i])
+      write_host(key_hosts[i], random_record(test_random));
+    foreach (keys[i]) begin
+      logic [11:0] found;
+      bit known;
+      if (!scoreboard.tables.lookup(keys[i], found, known) || found != 12'(key_hosts[i]))
+        bench_log::error($sformatf("bench: key %016h does not reach host %0d in the model", keys[i], key_hosts[i]));
+      drivers[i % 4].push(make_request(OP_ECHO_REQUEST, keys[i], test_random.next32(), 12'(i)));
+      drivers[(i + 1) % 4].push(make_request(OP_ARP_REQUEST, keys[i], test_random.next32(), 12'(i)));
+    end
+
+    // Misses: below the lowest base, past a count, between hosts, invalid ranges
+    foreach (generator.miss_keys[i])
+      drivers[i % 4].push(make_request(4'(1 + i % 9), generator.miss_keys[i], test_random.next32(),
+                                       12'(test_random.next32())));
+    drain();
+    check_hosts(key_hosts);
+
+    // A whole DHCP exchange back to back on one port, then the lease runs out
+    host = 400;
+    record = random_record(test_random);
+    record.dhcp = DHCP_INIT;
+    record.nbr = NBR_INCOMPLETE;
+    write_host(host, record);
+    push_step(0, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    push_step(0, host, record, OP_DHCP_OFFER, XID_OTHER, 12'h0);
+    push_step(0, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(0, host, record, OP_DHCP_ACK, XID_OTHER, 12'h040);
+    push_step(0, host, record, OP_DHCP_ACK, XID_MATCH, 12'h040);
+    push_step(0, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    push_step(0, host, record, OP_DHCP_ACK, XID_MATCH, 12'h040);
+    push_step(0, host, record, OP_NA, XID_RANDOM, 12'h0);
+    push_step(0, host, record, OP_NA, XID_RANDOM, 12'h0);
+    push_step(0, host, record, OP_ARP_REPLY, XID_RANDOM, 12'h0);
+    drain();
+    check_host(host);
+
+    set_now(now_value + 32'h40);
+    push_step(2, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    push_step(2, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    push_step(2, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(2, host, record, OP_DHCP_NAK, XID_OTHER, 12'h0);
+    push_step(2, host, record, OP_DHCP_NAK, XID_MATCH, 12'h0);
+    push_step(2, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    push_step(2, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(2, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    push_step(2, host, record, OP_DHCP_ACK, XID_MATCH, 12'h000);
+    push_step(2, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    drain();
+    check_host(host);
+
+    // A lease that wraps past 2^32 is not expired
+    set_now(32'hFFFF_FFF0);
+    host = 401;
+    record = random_record(test_random);
+    record.dhcp = DHCP_REQUESTING;
+    write_host(host, record);
+    push_step(1, host, record, OP_DHCP_ACK, XID_MATCH, 12'h100);
+    push_step(1, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    drain();
+    set_now(32'h0000_00EF);
+    push_step(3, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    drain();
+    set_now(32'h0000_00F0);
+    push_step(3, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    drain();
+    check_host(host);
+
+    unexpected_sequences();
+    expect_all_rows();
+    check_counters("after the protocol cases");
+  endtask
+
+  // Copies and late answers that real peers send, each dropped as unexpected.
+  // Software changes to the record come between the steps, after a drain.
+  task automatic software_change(int host, ref host_record_t record);
+    drain();
+    write_host(host, record);
+  endtask
+
+  task automatic unexpected_sequences();
+    host_record_t record;
+    logic [31:0] first_xid;
+    int host;
+
+    // OFFER after software restarted DHCP
+    host = 410;
+    record = random_record(test_random);
+    record.dhcp = DHCP_INIT;
+    write_host(host, record);
+    push_step(0, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    first_xid = record.xid;
+    record.dhcp = DHCP_INIT;
+    software_change(host, record);
+    push_step(0, host, record, OP_DHCP_OFFER, XID_GIVEN, 12'h0, first_xid);
+
+    // OFFER with an earlier xid while selecting, then a second OFFER and ACK of one exchange
+    host = 411;
+    record = random_record(test_random);
+    record.dhcp = DHCP_INIT;
+    write_host(host, record);
+    push_step(1, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    first_xid = record.xid;
+    push_step(1, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(1, host, record, OP_DHCP_NAK, XID_MATCH, 12'h0);
+    push_step(1, host, record, OP_DHCP_OFFER, XID_GIVEN, 12'h0, first_xid);
+    push_step(1, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    push_step(1, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(1, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(1, host, record, OP_DHCP_ACK, XID_MATCH, 12'h200);
+    push_step(1, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(1, host, record, OP_DHCP_ACK, XID_MATCH, 12'h200);
+    push_step(1, host, record, OP_DHCP_NAK, XID_MATCH, 12'h0);
+
+    // ACK and NAK of an earlier exchange
+    host = 412;
+    record = random_record(test_random);
+    record.dhcp = DHCP_INIT;
+    write_host(host, record);
+    push_step(2, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    first_xid = record.xid;
+    push_step(2, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(2, host, record, OP_DHCP_NAK, XID_MATCH, 12'h0);
+    push_step(2, host, record, OP_DHCP_ACK, XID_GIVEN, 12'h0, first_xid);
+    push_step(2, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(2, host, record, OP_DHCP_ACK, XID_GIVEN, 12'h0, first_xid);
+    push_step(2, host, record, OP_DHCP_NAK, XID_GIVEN, 12'h0, first_xid);
+
+    // ACK and NAK with a matching xid after software restarted DHCP
+    host = 413;
+    record = random_record(test_random);
+    record.dhcp = DHCP_INIT;
+    write_host(host, record);
+    push_step(3, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    push_step(3, host, record, OP_DHCP_OFFER, XID_MATCH, 12'h0);
+    push_step(3, host, record, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    record.dhcp = DHCP_INIT;
+    software_change(host, record);
+    push_step(3, host, record, OP_DHCP_ACK, XID_MATCH, 12'h0);
+    push_step(3, host, record, OP_DHCP_NAK, XID_MATCH, 12'h0);
+
+    // Neighbor replies for an entry already reachable, aged or flushed
+    host = 414;
+    record = random_record(test_random);
+    record.nbr = NBR_INCOMPLETE;
+    write_host(host, record);
+    push_step(0, host, record, OP_ARP_REPLY, XID_RANDOM, 12'h0);
+    push_step(0, host, record, OP_ARP_REPLY, XID_RANDOM, 12'h0);
+    record.nbr = NBR_INCOMPLETE;
+    software_change(host, record);
+    push_step(0, host, record, OP_NA, XID_RANDOM, 12'h0);
+    push_step(0, host, record, OP_NA, XID_RANDOM, 12'h0);
+    record.nbr = NBR_STALE;
+    software_change(host, record);
+    push_step(0, host, record, OP_ARP_REPLY, XID_RANDOM, 12'h0);
+    record.nbr = NBR_INCOMPLETE;
+    software_change(host, record);
+    record.nbr = NBR_NONE;
+    software_change(host, record);
+    push_step(0, host, record, OP_ARP_REPLY, XID_RANDOM, 12'h0);
+    push_step(0, host, record, OP_NA, XID_RANDOM, 12'h0);
+    drain();
+    for (int h = 410; h <= 414; h++)
+      check_host(h);
+  endtask
+
+  // Run random: mixed traffic on all ports with random reply stalls
+
+  task automatic random_ready(int p);
+    case (test_random.range(0, 3))
+      0: ready_patterns[p].set(READY_ALWAYS);
+      1: ready_patterns[p].set(READY_RANDOM, test_random.range(20, 90));
+      2: ready_patterns[p].set(READY_STALLS, 50, 1, 6, 1, 6);
+      default: ready_patterns[p].set(READY_STALLS, 50, 10, 60, 5, 40);
+    endcase
+  endtask
+
+  task automatic run_random();
+    int hosts [$];
+    int phases;
+    bring_up();
+    set_miss_keys();
+    host_range(hosts, 0, 64);
+    host_range(hosts, 100, 16);
+    host_range(hosts, 1024, 8);
+    host_range(hosts, 3500, 8);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    phases = 8;
+    void'($value$plusargs("phases=%d", phases));
+    for (int phase = 0; phase < phases; phase++) begin
+      for (int p = 0; p < 4; p++) begin
+        offer_percent[p] = test_random.range(20, 100);
+        auto_traffic[p] = 1;
+        random_ready(p);
+      end
+      wait_clk(500);
+    end
+    drain();
+    check_hosts(hosts);
+    check_counters("after random traffic");
+  endtask
+
+  // Run collide: requests for one host close together, in one lane and across lanes
+
+  function automatic logic [3:0] collide_opcode(bench_random random);
+    int roll;
+    roll = random.range(0, 9);
+    case (roll)
+      0, 1, 2: return OP_ECHO_REQUEST;
+      3: return OP_ARP_REQUEST;
+      4: return OP_NS;
+      5: return OP_LEASE_TICK;
+      6: return OP_DHCP_OFFER;
+      7: return OP_DHCP_NAK;
+      8: return OP_NA;
+      default: return OP_DHCP_ACK;
+    endcase
+  endfunction
+
+  function automatic request_t collide_request(int host);
+    return generator.make(host, collide_opcode(test_random));
+  endfunction
+
+  // Accepted requests of one lane over a window, per cycle
+  task automatic lane_rates(int cycles, output real lane0, output real lane1);
+    longint start0;
+    longint start1;
+    start0 = taken_port[0] + taken_port[1];
+    start1 = taken_port[2] + taken_port[3];
+    wait_clk(cycles);
+    lane0 = real'(taken_port[0] + taken_port[1] - start0) / cycles;
+    lane1 = real'(taken_port[2] + taken_port[3] - start1) / cycles;
+  endtask
+
+  task automatic run_collide();
+    int hosts [$];
+    int hot;
+    longint start;
+    int ports [2];
+    real burst_rate;
+    real spread_rate;
+    int index;
+
+    bring_up();
+    host_range(hosts, 0, 64);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    generator.match_percent = 70;
+    generator.steady_fields = 1;
+    hot = 21;
+
+    // Within one lane: the second request 1 to 8 cycles after the first
+    for (int lane_port = 0; lane_port < 4; lane_port += 3)
+      for (int gap = 1; gap <= 8; gap++)
+        for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+          start = cycle + 4;
+          drivers[lane_port].push(collide_request(hot), start);
+          drivers[lane_port].push(collide_request(hot), start + gap);
+          if (gap <= 2)
+            drivers[lane_port].push(collide_request(hot), start + 2 * gap);
+          wait_clk(gap * 2 + 8);
+        end
+    drain();
+    check_host(hot);
+
+    // Both ports of one lane, so the lane's round robin sets the order
+    for (int gap = 0; gap <= 8; gap++) begin
+      start = cycle + 4;
+      drivers[0].push(collide_request(hot), start);
+      drivers[1].push(collide_request(hot), start + gap);
+      wait_clk(gap + 10);
+    end
+    drain();
+    check_host(hot);
+
+    // Two hosts of one bank: A, B, then A again 1 to 6 cycles later, from
+    // one lane and across lanes, so that results must evict each other
+    for (int gap = 1; gap <= 6; gap++)
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        start = cycle + 4;
+        drivers[0].push(collide_request(hot), start);
+        drivers[pattern == 0 ? 0 : 2].push(collide_request(hot + 16), start + 1);
+        drivers[pattern == 2 ? 2 : 0].push(collide_request(hot), start + 1 + gap);
+        wait_clk(gap + 12);
+      end
+    for (int i = 0; i < 40; i++)
+      drivers[1].push(collide_request(i % 2 ? hot + 32 : hot));
+    drain();
+    check_host(hot);
+    check_host(hot + 16);
+    check_host(hot + 32);
+
+    // Across lanes: lane 1 from 8 cycles before to 8 cycles after lane 0
+    for (int gap = -8; gap <= 8; gap++)
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        start = cycle + 12;
+        ports[0] = test_random.range(0, 1);
+        ports[1] = test_random.range(2, 3);
+        drivers[ports[0]].push(collide_request(hot), start);
+        drivers[ports[1]].push(collide_request(hot), start + gap);
+        wait_clk(30);
+      end
+    drain();
+    check_host(hot);
+
+    // The same cycle and consecutive cycles, many times over
+    for (int repeat_index = 0; repeat_index < 40; repeat_index++) begin
+      start = cycle + 4;
+      drivers[0].push(collide_request(hot), start);
+      drivers[2].push(collide_request(hot), start + repeat_index % 2);
+      if (repeat_index % 4 == 0) begin
+        drivers[0].push(collide_request(hot), start + 1);
+        drivers[2].push(collide_request(hot), start + 1);
+      end
+      wait_clk(test_random.range(2, 12));
+    end
+    drain();
+    check_host(hot);
+
+    // Both lanes on one host at full rate for a while, one port each, so
+    // that each lane's order is the port's order
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int i = 0; i < 96; i++) begin
+        drivers[pair].push(collide_request(hot));
+        drivers[2 + pair].push(collide_request(hot));
+      end
+      drain();
+      check_host(hot);
+    end
+
+    // A burst on one lane against spread hosts on the other
+    for (int burst_lane = 0; burst_lane < 2; burst_lane++) begin
+      index = 0;
+      for (int i = 0; i < 700; i++) begin
+        drivers[2 * burst_lane].push(collide_request(hot));
+        drivers[2 * burst_lane + 1].push(collide_request(hot));
+        drivers[2 * (1 - burst_lane)].push(generator.make((index % 64), workload_opcode(test_random)));
+        index++;
+        drivers[2 * (1 - burst_lane) + 1].push(generator.make((index % 64), workload_opcode(test_random)));
+        index++;
+      end
+      wait_clk(100);
+      if (burst_lane == 0)
+        lane_rates(1000, burst_rate, spread_rate);
+      else
+        lane_rates(1000, spread_rate, burst_rate);
+      $display("collide: burst on lane %0d takes %0.3f requests a cycle, spread hosts on lane %0d take %0.3f",
+               burst_lane, burst_rate, 1 - burst_lane, spread_rate);
+      // The spread lane wants the burst's bank once in 16 requests and then
+      // alternates with the burst. The burst lane also loses the eviction
+      // cycles of those foreign hosts, up to three cycles in 16.
+      if (spread_rate < 0.92)
+        bench_log::error($sformatf("a same-host burst on lane %0d slows spread hosts on the other lane to %0.3f requests a cycle",
+                                   burst_lane, spread_rate));
+      if (burst_rate < 0.8)
+        bench_log::error($sformatf("a same-host burst on lane %0d runs at %0.3f requests a cycle against spread hosts",
+                                   burst_lane, burst_rate));
+      drain();
+      check_host(hot);
+    end
+    check_hosts(hosts);
+    check_counters("after the collisions");
+  endtask
+
+  // Run backpressure: reply ports held low, alone and together, with bank conflicts
+
+  task automatic run_backpressure();
+    int hosts [$];
+    int stalled;
+    bring_up();
+    set_miss_keys();
+    // Sixteen hosts on four banks, so conflicts are frequent
+    for (int row = 0; row < 4; row++)
+      for (int bank = 0; bank < 4; bank++)
+        hosts.push_back(16 * row + bank);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    generator.miss_percent = 10;
+    start_traffic(100);
+
+    // One port held low for a long stretch, then each pair of lanes
+    for (int p = 0; p < 4; p++) begin
+      all_ready();
+      ready_patterns[p].set(READY_NEVER);
+      wait_clk(300);
+    end
+    all_ready();
+    ready_patterns[0].set(READY_NEVER);
+    ready_patterns[2].set(READY_NEVER);
+    wait_clk(300);
+    for (int p = 0; p < 4; p++)
+      ready_patterns[p].set(READY_NEVER);
+    wait_clk(200);
+    all_ready();
+    wait_clk(100);
+
+    // Short random stalls, so holds land on every stage in turn
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int p = 0; p < 4; p++)
+        ready_patterns[p].set(READY_STALLS, 50, 1, 1 + phase, 1, 2 + phase);
+      stalled = test_random.range(0, 3);
+      ready_patterns[stalled].set(READY_RANDOM, 15);
+      for (int p = 0; p < 4; p++)
+        offer_percent[p] = test_random.range(50, 100);
+      wait_clk(250);
+    end
+    for (int p = 0; p < 4; p++)
+      ready_patterns[p].set(READY_RANDOM, test_random.range(10, 60));
+    wait_clk(500);
+    drain();
+    $display("backpressure: requests held at the ports for %0d, %0d, %0d and %0d cycles",
+             held_port[0], held_port[1], held_port[2], held_port[3]);
+    for (int p = 0; p < 4; p++)
+      if (held_port[p] < 200)
+        bench_log::error($sformatf("bench: port %0d was held for only %0d cycles", p, held_port[p]));
+    check_hosts(hosts);
+    check_counters("after back-pressure");
+  endtask
+
+  // Run ahb: registers, tables, host access against traffic, counters
+
+  task automatic expect_error(bit write, logic [11:0] offset, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit error;
+    ahb_single(write, offset, 32'hA5A5_5A5A, size, data, error);
+    if (!error)
+      bench_log::error($sformatf("%s at %03h (size %0d, %s) did not end with ERROR", what, offset, size,
+                                 write ? "write" : "read"));
+  endtask
+
+  task automatic expect_command_error(logic [3:0] target, bit write, int index, string what);
+    bit error;
+    realtime span;
+    command(target, write, index, error, span);
+    if (!error)
+      bench_log::error($sformatf("COMMAND %s (target %0d index %0d %s) did not end with ERROR", what, target,
+                                 index, write ? "write" : "read"));
+  endtask
+
+  task automatic check_staging(logic [127:0] expected, string what);
+    logic [127:0] data;
+    stage_read(data);
+    if (data !== expected)
+      bench_log::error($sformatf("%s: staging words %h, expected %h", what, data, expected));
+  endtask
+
+  // NOW must lie between the ticks counted over the shortest and the longest
+  // span from its write to its read; the prescaler phase adds one either way.
+  task automatic check_now_rate(int tick_shift, logic [31:0] start);
+    realtime write_start;
+    realtime write_end;
+    logic [31:0] value;
+    longint shortest;
+    longint longest;
+    longint low;
+    longint high;
+    set_now(start);
+    write_start = ahb_res_start[0];
+    write_end = ahb_res_end[0];
+    wait_clk(test_random.range(300, 700));
+    reg_read_ok(REG_NOW, value);
+    shortest = longint'($floor((ahb_res_start[0] - write_end) / period_ns));
+    longest = longint'($ceil((ahb_res_end[0] - write_start) / period_ns));
+    low = longint'(start) + (shortest >> tick_shift) - 1;
+    high = longint'(start) + (longest >> tick_shift) + 1;
+    if (longint'(value) < low || longint'(value) > high)
+      bench_log::error($sformatf("NOW with TICK_SHIFT %0d reads %0d, expected %0d to %0d", tick_shift, value, low, high));
+  endtask
+
+  // One hclk cycle of address phase driven by hand, with the bus HREADY given
+  task automatic ahb_raw_cycle(bit select, logic [1:0] trans, bit write, logic [11:0] offset, bit bus_ready,
+                               logic [31:0] wdata);
+    while (ahb_busy)
+      @(negedge hclk);
+    ahb_hsel = select;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    ahb_haddr = {20'd0, offset};
+    ahb_hwdata = wdata;
+    ahb_hready = bus_ready;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      bench_log::error($sformatf("hreadyout %b hresp %b after an address phase that is not a transfer",
+                                 ahb_hreadyout, ahb_hresp));
+  endtask
+
+  // Address phases that are not transfers: BUSY, another slave selected, and
+  // the bus holding HREADY low. Then a write that waits for HREADY.
+  task automatic ahb_non_transfers();
+    logic [127:0] staged;
+    logic [31:0] value;
+    staged = {test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()};
+    stage_write(staged, 4);
+    ahb_raw_cycle(1, 2'b01, 1, REG_DATA0, 1, 32'h0BAD_0001);
+    ahb_raw_cycle(0, 2'b00, 0, REG_DATA0, 1, 32'h0BAD_0002);
+    ahb_raw_cycle(0, HTRANS_NONSEQ, 1, REG_DATA0 + 12'd4, 1, 32'h0BAD_0003);
+    ahb_raw_cycle(0, 2'b00, 0, REG_DATA0, 1, 32'h0BAD_0004);
+    ahb_raw_cycle(1, HTRANS_NONSEQ, 1, REG_DATA0 + 12'd8, 0, 32'h0BAD_0005);
+    ahb_raw_cycle(1, HTRANS_NONSEQ, 1, REG_DATA0 + 12'd8, 0, 32'h0BAD_0006);
+    ahb_raw_cycle(1, 2'b01, 1, REG_CONTROL, 0, 32'h0BAD_0007);
+    ahb_raw_cycle(0, 2'b00, 0, REG_DATA0, 1, 32'h0BAD_0008);
+    check_staging(staged, "after address phases that are not transfers");
+
+    // A write held by the bus for two cycles is taken once, when HREADY rises
+    value = test_random.next32();
+    ahb_raw_cycle(1, HTRANS_NONSEQ, 1, REG_DATA0 + 12'd12, 0, 32'h0BAD_0009);
+    ahb_raw_cycle(1, HTRANS_NONSEQ, 1, REG_DATA0 + 12'd12, 0, 32'h0BAD_000A);
+    ahb_raw_cycle(1, HTRANS_NONSEQ, 1, REG_DATA0 + 12'd12, 1, 32'h0BAD_000B);
+    ahb_raw_cycle(0, 2'b00, 0, REG_DATA0, 1, value);
+    ahb_drive_idle();
+    staged[127:96] = value;
+    check_staging(staged, "after a write held by HREADY");
+    reg_expect(REG_CONTROL, control_value, "CONTROL after a BUSY address phase");
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] data;
+    logic [127:0] wide;
+    logic [127:0] staged;
+    bit error;
+    realtime span;
+    realtime longest;
+    int hosts [$];
+    int hot;
+    int neighbour;
+    host_record_t record;
+    host_record_t old_record;
+    logic [11:0] unmapped [$];
+    logic [11:0] read_only [$];
+    int conflicts;
+
+    bring_up();
+    set_miss_keys();
+    ahb_non_transfers();
+
+    // Registers of the hclk domain answer with no wait states
+    reg_read_ok(REG_ID, data);
+    if (data !== ID_VALUE || ahb_res_waits[0] != 0)
+      bench_log::error($sformatf("ID reads %08h after %0d wait states", data, ahb_res_waits[0]));
+    staged = {test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()};
+    stage_write(staged, 4);
+    for (int i = 0; i < 4; i++)
+      if (ahb_res_waits[i] != 0)
+        bench_log::error($sformatf("DATA%0d write took %0d wait states", i, ahb_res_waits[i]));
+    check_staging(staged, "burst of staging words");
+    for (int i = 0; i < 4; i++)
+      if (ahb_res_waits[i] != 0)
+        bench_log::error($sformatf("DATA%0d read took %0d wait states", i, ahb_res_waits[i]));
+    ahb_upper = 20'hB_EEF5;
+    reg_expect(REG_ID, ID_VALUE, "ID with upper address bits set");
+    check_staging(staged, "staging words with upper address bits set");
+    ahb_upper = '0;
+
+    // Wrong size, unaligned, unmapped and read-only accesses end with ERROR and change nothing
+    expect_error(1, REG_DATA0, 3'd0, "byte write");
+    expect_error(1, REG_DATA0 + 12'd4, 3'd1, "halfword write");
+    expect_error(1, REG_DATA0 + 12'd8, 3'd3, "doubleword write");
+    expect_error(0, REG_ID, 3'd1, "halfword read");
+    expect_error(1, REG_DATA0 + 12'd1, 3'd2, "unaligned write");
+    expect_error(1, REG_CONTROL, 3'd0, "byte write of CONTROL");
+    check_staging(staged, "after refused writes");
+    unmapped = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h06C, 12'h070, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], 3'd2, "unmapped read");
+      expect_error(1, unmapped[i], 3'd2, "unmapped write");
+    end
+    read_only = '{REG_ID, REG_STATUS, REG_REQ_COUNT0, REG_REQ_COUNT0 + 12'd12, REG_RSP_COUNT0, REG_RSP_COUNT0 + 12'd8,
+                  REG_MISS_COUNT, REG_UNEXPECTED_COUNT, REG_CONFLICT_COUNT};
+    foreach (read_only[i])
+      expect_error(1, read_only[i], 3'd2, "write to a read-only register");
+    reg_expect(REG_ID, ID_VALUE, "ID after a refused write");
+    reg_expect(REG_CONTROL, control_value, "CONTROL after a refused byte write");
+    check_counters("after refused writes");
+
+    // Configuration registers read back
+    reg_write_ok(REG_MAC_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_MAC_BASE_LO, 32'h0000_000F, "MAC_BASE_LO keeps bits 3:0 only");
+    set_mac_base(48'h0A1B_2C3D_4000 | {32'd0, 4'(test_random.range(0, 15)), 12'd0});
+    reg_expect(REG_MAC_BASE_HI, scoreboard.mac_base[47:16], "MAC_BASE_HI");
+    reg_expect(REG_MAC_BASE_LO, {28'd0, scoreboard.mac_base[15:12]}, "MAC_BASE_LO");
+    reg_expect(REG_CONTROL, 32'h0000_1F00, "CONTROL with TICK_SHIFT 31");
+    reg_expect(REG_STATUS, 32'h0000_0000, "STATUS while running");
+
+    // Table read-back of every target, full index ranges included
+    set_stop(1);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h0000_0003, "STATUS while stopped and idle");
+    check_tables("after loading");
+    for (int target = 1; target <= 3; target++) begin
+      wide = {test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()};
+      table_write(4'(target), (16 << target) - 1, wide, error);
+      if (error)
+        bench_log::error($sformatf("write of the last entry of target %0d ended with ERROR", target));
+      table_read(4'(target), (16 << target) - 1, staged, error);
+      if (error || staged !== {64'd0, wide[63:0]})
+        bench_log::error($sformatf("last entry of target %0d reads %h, expected %h", target, staged, {64'd0, wide[63:0]}));
+    end
+    wide = {test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()};
+    table_write(TGT_RANGE, 255, wide, error);
+    table_read(TGT_RANGE, 255, staged, error);
+    if (error || staged !== wide)
+      bench_log::error($sformatf("range 255 reads %h, expected %h", staged, wide));
+    wide = {test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()};
+    table_write(TGT_TREE_KEY, 30, wide, error);
+    table_read(TGT_TREE_KEY, 30, staged, error);
+    if (error || staged !== {64'd0, wide[63:0]})
+      bench_log::error($sformatf("tree key 30 reads %h, expected %h", staged, {64'd0, wide[63:0]}));
+    load_key(TGT_TREE_KEY, 30);
+    record = random_record(test_random);
+    write_host(4095, record);
+    check_host(4095);
+    reg_expect(REG_COMMAND, command_word(TGT_HOST, 0, 4095), "COMMAND after a host read");
+
+    // Bad targets and indexes; the staging words stay as they were
+    staged = {test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()};
+    stage_write(staged, 4);
+    expect_command_error(TGT_TREE_KEY, 0, 31, "past the tree keys");
+    expect_command_error(TGT_LEVEL5, 0, 32, "past level 5");
+    expect_command_error(TGT_LEVEL6, 0, 64, "past level 6");
+    expect_command_error(TGT_LEVEL7, 0, 128, "past level 7");
+    expect_command_error(TGT_RANGE, 0, 256, "past the ranges");
+    expect_command_error(4'd6, 0, 0, "unknown target");
+    expect_command_error(4'd15, 1, 0, "unknown target");
+    check_staging(staged, "after refused reads");
+    expect_command_error(TGT_TREE_KEY, 1, 31, "past the tree keys");
+    expect_command_error(TGT_LEVEL7, 1, 128, "past level 7");
+    expect_command_error(TGT_RANGE, 1, 256, "past the ranges");
+    expect_command_error(4'd7, 1, 5, "unknown target");
+    check_tables("after refused table writes");
+    set_stop(0);
+
+    // Table access is refused while running
+    expect_command_error(TGT_RANGE, 0, 1, "while STOP is clear");
+    stage_write(128'hDEAD_BEEF_0000_0000_1111_2222_3333_4444, 4);
+    expect_command_error(TGT_RANGE, 1, 1, "while STOP is clear");
+    expect_command_error(TGT_TREE_KEY, 1, 0, "while STOP is clear");
+    expect_command_error(TGT_LEVEL5, 1, 0, "while STOP is clear");
+
+    // ... and while requests are still in the lanes after STOP
+    host_range(hosts, 0, 64);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    for (int p = 0; p < 4; p++)
+      ready_patterns[p].set(READY_NEVER);
+    start_traffic(100);
+    wait_clk(150);
+    set_stop(1);
+    wait_clk(2);
+    if (req_ready !== 4'b0000)
+      bench_log::error($sformatf("req_ready is %b two cycles after STOP was written", req_ready));
+    reg_read_ok(REG_STATUS, data);
+    if (data[1] !== 1'b1 || data[0] !== 1'b0)
+      bench_log::error($sformatf("STATUS reads %08h with STOP set and requests held in the lanes", data));
+    expect_command_error(TGT_RANGE, 1, 2, "with requests in the lanes");
+    expect_command_error(TGT_LEVEL6, 1, 1, "with requests in the lanes");
+    expect_command_error(TGT_TREE_KEY, 0, 3, "with requests in the lanes");
+    stop_traffic();
+    wait_clk(20);
+    if (req_ready !== 4'b0000)
+      bench_log::error($sformatf("req_ready is %b while STOP is set", req_ready));
+    wait_replies();
+    wait_idle();
+    check_tables("after refused writes with traffic");
+    set_stop(0);
+    drain();
+
+    // Host accesses during a burst of one host from both lanes on one bank
+    generator.steady_fields = 1;
+    hot = 37;
+    neighbour = 5;
+    longest = 0;
+    for (int i = 0; i < 400; i++) begin
+      drivers[0].push(generator.make(hot, OP_ECHO_REQUEST));
+      drivers[2].push(generator.make(hot, OP_ECHO_REQUEST));
+    end
+    wait_clk(60);
+    for (int i = 0; i < 6; i++) begin
+      record = random_record(test_random);
+      host_write(i % 2 ? neighbour : hot, record, span);
+      if (span > longest)
+        longest = span;
+      host_read(i % 2 ? hot : neighbour, record, span);
+      if (span > longest)
+        longest = span;
+    end
+    $display("ahb: longest host access during a two-lane burst on bank %0d: %0.1f ns, %0d clk cycles",
+             hot % 16, longest, clk_cycles(longest));
+    if (longest > HOST_GRANT_BOUND_CLK * period_ns + HOST_GRANT_BOUND_HCLK * hclk_period_ns)
+      bench_log::error($sformatf("host access took %0.1f ns during a burst, over %0d clk plus %0d hclk cycles",
+                                 longest, HOST_GRANT_BOUND_CLK, HOST_GRANT_BOUND_HCLK));
+    drain();
+    check_host(hot);
+
+    // Two hosts of one bank alternating at full rate on one lane: every
+    // result evicts the other host, and the bank gives no grant in those cycles
+    hot = 16;
+    neighbour = 32;
+    longest = 0;
+    for (int i = 0; i < 600; i++)
+      drivers[0].push(generator.make(i % 2 ? neighbour : hot, workload_opcode(test_random)));
+    wait_clk(60);
+    for (int i = 0; i < 6; i++) begin
+      host_read(hot, record, span);
+      if (span > longest)
+        longest = span;
+      record = random_record(test_random);
+      host_write(neighbour, record, span);
+      if (span > longest)
+        longest = span;
+    end
+    $display("ahb: longest host access during bursts on one bank: %0.1f ns, %0d clk cycles",
+             longest, clk_cycles(longest));
+    if (longest > HOST_GRANT_BOUND_CLK * period_ns + HOST_GRANT_BOUND_HCLK * hclk_period_ns)
+      bench_log::error($sformatf("host access took %0.1f ns against alternating hosts, over %0d clk plus %0d hclk cycles",
+                                 longest, HOST_GRANT_BOUND_CLK, HOST_GRANT_BOUND_HCLK));
+    drain();
+    check_host(hot);
+    check_host(neighbour);
+
+    // Software reads of a host that one lane updates every 3 to 6 cycles, so
+    // that the read lands at every distance from an update
+    hot = 9;
+    for (int i = 0; i < 240; i++)
+      drivers[2].push(generator.make(hot, OP_ECHO_REQUEST), cycle + 20 + (3 + i % 4) * i);
+    for (int i = 0; i < 24; i++) begin
+      check_host(hot);
+      wait_clk(test_random.range(0, 7));
+    end
+    drain();
+    check_host(hot);
+
+    // A record replaced during traffic: replies see the old or the new one, whole
+    hot = 42;
+    old_record = random_record(test_random);
+    old_record.dhcp = DHCP_SELECTING;
+    old_record.seq = 10'd100;
+    write_host(hot, old_record);
+    for (int i = 0; i < 240; i++) begin
+      drivers[0].push(generator.make(hot, (i % 3 == 0) ? OP_ARP_REQUEST : OP_LEASE_TICK));
+      drivers[3].push(generator.make(hot, (i % 3 == 1) ? OP_ARP_REQUEST : OP_LEASE_TICK));
+    end
+    wait_clk(40);
+    for (int i = 0; i < 4; i++) begin
+      record = random_record(test_random);
+      record.dhcp = i % 2 ? DHCP_SELECTING : DHCP_REQUESTING;
+      record.seq = 10'(500 + 100 * i);
+      host_write(hot, record, span);
+      wait_clk(test_random.range(5, 30));
+    end
+    drain();
+    check_host(hot);
+
+    // Counters, exact after traffic, then CLEAR
+    check_counters("after traffic");
+    write_control(0, 31, 1);
+    scoreboard.counters.clear();
+    reg_expect(REG_CONTROL, 32'h0000_1F00, "CONTROL after CLEAR");
+    check_counters("after CLEAR");
+    reg_expect(REG_CONFLICT_COUNT, 32'd0, "CONFLICT_COUNT after CLEAR");
+
+    // Conflicts: both lanes on one bank in one cycle, and on two banks
+    conflicts = 0;
+    for (int i = 0; i < 6; i++) begin
+      drivers[0].push(generator.make(16 * (i % 4) + 3, OP_ECHO_REQUEST), cycle + 4);
+      drivers[2].push(generator.make(16 * ((i + 1) % 4) + 3, OP_ECHO_REQUEST), cycle + 4);
+      conflicts++;
+      wait_clk(60);
+      drivers[1].push(generator.make(16 * (i % 4) + 7, OP_ECHO_REQUEST), cycle + 4);
+      drivers[3].push(generator.make(16 * (i % 4) + 8, OP_ECHO_REQUEST), cycle + 4);
+      wait_clk(60);
+    end
+    drain();
+    reg_expect(REG_CONFLICT_COUNT, 32'(conflicts), "CONFLICT_COUNT after same-bank pairs");
+    check_counters("after same-bank pairs");
+
+    // NOW at three tick rates
+    write_control(0, 4);
+    check_now_rate(4, 32'h0001_0000);
+    write_control(0, 0);
+    check_now_rate(0, 32'h7FFF_FF00);
+    write_control(0, 31);
+    set_now(32'h2000_0000);
+    wait_clk(200);
+    reg_expect(REG_NOW, 32'h2000_0000, "NOW with TICK_SHIFT 31");
+
+    // Requests carry the time of their transfer
+    hot = 50;
+    record = random_record(test_random);
+    record.dhcp = DHCP_REQUESTING;
+    write_host(hot, record);
+    drivers[0].push(make_request(OP_DHCP_ACK, layout.key_of(hot), record.xid, 12'h123));
+    drain();
+    check_host(hot);
+    check_counters("at the end");
+  endtask
+
+  // Run reset_core: rst_n alone in mid-traffic
+
+  task automatic core_reset_in_traffic(int probe_host);
+    longint fall_cycle;
+    longint rise_cycle;
+    int first_ready;
+    bit error;
+    bit done_at_fall;
+    realtime span;
+    logic [31:0] data;
+    logic [127:0] wide;
+
+    first_ready = -1;
+    fall_cycle = -1;
+    rise_cycle = -1;
+    check_reply_hold = 0;
+    fork
+      // A host read in flight when the reset starts must end with ERROR
+      begin
+        command(TGT_HOST, 0, probe_host, error, span);
+        if (!error)
+          bench_log::error("a host read in flight when rst_n fell did not end with ERROR");
+      end
+
+      // The pin falls at an odd point of the cycle and stays low for the minimum length
+      begin
+        wait_hclk(3);
+        #(hclk_period_ns * test_random.range(5, 95) / 100.0);
+        done_at_fall = ahb_res_done[0];
+        rst_n = 1'b0;
+        fall_cycle = cycle;
+        if (done_at_fall)
+          bench_log::error("bench: the probe access ended before rst_n fell");
+        #(CORE_RESET_CYCLES * period_ns);
+        rst_n = 1'b1;
+        rise_cycle = cycle;
+        scoreboard.core_reset();
+      end
+
+      // Ports low from 4 cycles after the fall to 2 after the rise, and ready again by 7
+      begin
+        for (int n = 0; n < CORE_RESET_CYCLES + 30; n++) begin
+          @(negedge clk);
+          if (fall_cycle < 0 || cycle - fall_cycle < 4)
+            continue;
+          if (rise_cycle < 0 || cycle - rise_cycle <= 2) begin
+            if (req_ready !== 4'b0000 || rsp_valid !== 4'b0000)
+              bench_log::error($sformatf("%0d cycles after rst_n fell: req_ready %b rsp_valid %b, expected low",
+                                         cycle - fall_cycle, req_ready, rsp_valid));
+          end else if (cycle - rise_cycle <= 12) begin
+            if (req_ready === 4'b1111 && first_ready < 0)
+              first_ready = int'(cycle - rise_cycle);
+            if (cycle - rise_cycle >= 7 && first_ready < 0)
+              bench_log::error($sformatf("req_ready is %b %0d cycles after rst_n rose", req_ready, cycle - rise_cycle));
+          end
+        end
+      end
+
+      // The first cycles after the rise: a core register may still answer ERROR, the staging words must not
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        reg_read(REG_MAC_BASE_HI, data, error);
+        if (!error && data !== 32'd0)
+          bench_log::error($sformatf("MAC_BASE_HI reads %08h right after the core reset", data));
+        if (error)
+          $display("reset_core: a core register read in the first cycle after the reset ends with ERROR");
+        else
+          $display("reset_core: a core register read in the first cycle after the reset ends with OKAY");
+        stage_read(wide);
+        if (wide !== staged_value)
+          bench_log::error($sformatf("staging words changed across the core reset: %h, expected %h", wide, staged_value));
+      end
+    join
+    $display("reset_core: req_ready high again %0d cycles after rst_n rose", first_ready);
+    check_reply_hold = 1;
+    control_value = '0;
+  endtask
+
+  task automatic run_reset_core();
+    int hosts [$];
+    int probe;
+
+    bring_up();
+    set_miss_keys();
+    host_range(hosts, 0, 48);
+    write_hosts(hosts);
+    probe = 300;
+    write_host(probe, random_record(test_random));
+    generator.use_hosts(hosts);
+    generator.time_opcodes = 0;
+    staged_value = {test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()};
+    stage_write(staged_value, 4);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        random_ready(p);
+        offer_percent[p] = test_random.range(60, 100);
+        auto_traffic[p] = 1;
+      end
+      wait_clk(test_random.range(200, 400));
+      core_reset_in_traffic(probe);
+
+      // Registers are back at their reset values while traffic goes on
+      wait_hclk(6);
+      wait_clk(6);
+      reg_expect(REG_CONTROL, 32'd0, "CONTROL after the core reset");
+      reg_expect(REG_MAC_BASE_HI, 32'd0, "MAC_BASE_HI after the core reset");
+      reg_expect(REG_MAC_BASE_LO, 32'd0, "MAC_BASE_LO after the core reset");
+      reg_expect(REG_STATUS, 32'd0, "STATUS after the core reset");
+
+      // Records kept, but for the last update of a bank
+      drain();
+      check_counters("after traffic through the core reset");
+      check_host(probe);
+      check_hosts(hosts);
+      write_control(0, 31);
+      set_mac_base(48'h0246_8ACE_0000);
+      set_now(32'h3000_0000 + 32'(round));
+      stage_write(staged_value, 4);
+    end
+
+    // Tables survived: read them back and use them
+    set_stop(1);
+    wait_idle();
+    check_tables("after core resets");
+    set_stop(0);
+    generator.time_opcodes = 1;
+    start_traffic(70);
+    wait_clk(300);
+    drain();
+    check_counters("at the end");
+    $display("reset_core: %0d hosts lost their last update", scoreboard.lost_hosts);
+  endtask
+
+  // Run reset_ahb: hresetn alone, in every cycle of a COMMAND handshake
+
+  task automatic run_reset_ahb();
+    int hosts [$];
+    int target;
+    host_record_t new_record;
+    host_record_t seen;
+    bench_request access;
+    realtime span;
+    int handshake_hclk;
+    bit error;
+    string outcomes;
+    longint fall_hclk;
+    longint taken_before;
+
+    bring_up();
+    set_miss_keys();
+    host_range(hosts, 0, 32);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    target = 700;
+    write_host(target, random_record(test_random));
+
+    // Length of an undisturbed host write
+    host_write(target, random_record(test_random), span);
+    handshake_hclk = int'($ceil(span / hclk_period_ns));
+    $display("reset_ahb: a host write takes %0d hclk cycles from address phase to completion", handshake_hclk);
+
+    // Full rate with every reply taken, so the ports must keep moving through each reset
+    start_traffic(100);
+
+    outcomes = "";
+    for (int offset = -2; offset <= handshake_hclk + 1; offset++) begin
+      new_record = random_record(test_random);
+      stage_write(new_record, 4);
+      access = scoreboard.software_start(target, 1, new_record, cycle);
+      fork
+        begin
+          command(TGT_HOST, 1, target, error, span);
+          if (!ahb_aborted)
+            scoreboard.software_done(access, error, '0, cycle);
+        end
+        begin
+          // The command task drives its address at its first falling edge and the
+          // address phase ends at the next rising edge; offset 0 falls in the cycle after it.
+          wait_hclk(2 + offset);
+          #(hclk_period_ns * test_random.range(10, 90) / 100.0);
+          hresetn = 1'b0;
+          fall_hclk = hclk_cycle;
+          taken_before = taken_total;
+          for (int n = 0; n < HOST_RESET_CYCLES; n++) begin
+            @(negedge hclk);
+            if (hclk_cycle - fall_hclk >= 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+              bench_log::error($sformatf("hreadyout %b hresp %b %0d cycles into hresetn", ahb_hreadyout, ahb_hresp,
+                                         hclk_cycle - fall_hclk));
+            // A CONTROL write offered during the reset must not be taken
+            if (n == 4) begin
+              ahb_hsel = 1'b1;
+              ahb_haddr = {20'd0, REG_CONTROL};
+              ahb_htrans = HTRANS_NONSEQ;
+              ahb_hwrite = 1'b1;
+              ahb_hsize = 3'd2;
+            end
+            if (n == 5) begin
+              ahb_drive_idle();
+              ahb_hwdata = 32'h0000_0001;
+            end
+          end
+          #(hclk_period_ns * test_random.range(10, 90) / 100.0);
+          hresetn = 1'b1;
+          if (taken_total - taken_before < 20)
+            bench_log::error($sformatf("only %0d requests taken during hresetn", taken_total - taken_before));
+        end
+      join
+      if (ahb_aborted)
+        scoreboard.software_abandon();
+      wait_hclk(6);
+      wait_clk(6);
+      reg_expect(REG_COMMAND, 32'd0, "COMMAND after hresetn");
+      reg_expect(REG_CONTROL, 32'h0000_1F00, "CONTROL after a write offered during hresetn");
+
+      // The write was done whole or not at all; the checker holds both records
+      host_read(target, seen, span);
+      outcomes = {outcomes, seen === new_record ? "N" : "o"};
+      if (offset > handshake_hclk && seen !== new_record)
+        bench_log::error($sformatf("host write completed before hresetn (offset %0d) but did not take effect", offset));
+    end
+    $display("reset_ahb: outcome by offset (o old record, N new record): %s", outcomes);
+    drain();
+    check_hosts(hosts);
+    check_counters("after host interface resets");
+  endtask
+
+  // Run reset_both: both resets from a random state, then a full check
+
+  task automatic scramble(int cycles);
+    logic [31:0] data;
+    bit error;
+    int hosts [$];
+    scoreboard.checking = 0;
+    host_range(hosts, 0, 64);
+    generator.use_hosts(hosts);
+    for (int p = 0; p < 4; p++) begin
+      random_ready(p);
+      offer_percent[p] = test_random.range(30, 100);
+      auto_traffic[p] = 1;
+    end
+    for (int i = 0; i < cycles / 40; i++) begin
+      case (test_random.range(0, 7))
+        0: reg_write(REG_CONTROL, {19'd0, 5'(test_random.range(0, 31)), 6'd0, 1'b0, 1'(test_random.range(0, 1))}, error);
+        1: reg_write(REG_MAC_BASE_HI, test_random.next32(), error);
+        2: reg_write(REG_NOW, test_random.next32(), error);
+        3: begin
+          stage_write({test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()}, 4);
+          reg_write(REG_COMMAND, command_word(4'(test_random.range(0, 5)), 1'(test_random.range(0, 1)), test_random.range(0, 300)), error);
+        end
+        4: reg_read(12'(4 * test_random.range(0, 26)), data, error);
+        5: reg_write(REG_COMMAND, command_word(TGT_HOST, 1, test_random.range(0, 4095)), error);
+        default: wait_clk(20);
+      endcase
+    end
+  endtask
+
+  task automatic run_reset_both();
+    int hosts [$];
+    logic [31:0] data;
+    bit error;
+    bring_up();
+    host_range(hosts, 0, 64);
+    write_hosts(hosts);
+    scramble(1500);
+    fork
+      pulse_both_resets();
+
+      // A host write in flight on the bus when both resets fall
+      begin
+        stage_write({test_random.next32(), test_random.next32(), test_random.next32(), test_random.next32()}, 4);
+        reg_write(REG_COMMAND, command_word(TGT_HOST, 1, test_random.range(0, 63)), error);
+      end
+
+      // The requesters are reset too: they drop their requests
+      begin
+        wait (rst_n === 1'b0);
+        stop_traffic();
+        for (int p = 0; p < 4; p++) begin
+          drivers[p].flush();
+          drivers[p].valid = 0;
+          drivers[p].taken = 0;
+        end
+        wait_clk(4);
+        for (int n = 0; n < CORE_RESET_CYCLES - 4; n++) begin
+          @(negedge clk);
+          if (req_ready !== 4'b0000 || rsp_valid !== 4'b0000)
+            bench_log::error($sformatf("req_ready %b rsp_valid %b during both resets", req_ready, rsp_valid));
+        end
+      end
+    join
+    all_ready();
+    scoreboard.forget();
+    scoreboard.checking = 1;
+
+    // Reset values, with no request taken since
+    reg_expect(REG_ID, ID_VALUE, "ID after both resets");
+    reg_expect(REG_CONTROL, 32'd0, "CONTROL after both resets");
+    reg_expect(REG_STATUS, 32'd0, "STATUS after both resets");
+    reg_expect(REG_MAC_BASE_HI, 32'd0, "MAC_BASE_HI after both resets");
+    reg_expect(REG_MAC_BASE_LO, 32'd0, "MAC_BASE_LO after both resets");
+    reg_expect(REG_COMMAND, 32'd0, "COMMAND after both resets");
+    reg_expect(REG_CONFLICT_COUNT, 32'd0, "CONFLICT_COUNT after both resets");
+    check_counters("after both resets");
+    if (rsp_valid !== 4'b0000)
+      bench_log::error($sformatf("rsp_valid %b after both resets with no request taken", rsp_valid));
+    control_value = '0;
+
+    // Normal behaviour from a clean load
+    write_control(1, 31);
+    set_mac_base(48'h0C0F_FEE0_0000);
+    set_now(32'h4000_0000);
+    wait_idle();
+    load_tables();
+    set_stop(0);
+    write_hosts(hosts);
+    set_miss_keys();
+    generator.use_hosts(hosts);
+    generator.time_opcodes = 1;
+    for (int p = 0; p < 4; p++) begin
+      random_ready(p);
+      offer_percent[p] = test_random.range(50, 100);
+      auto_traffic[p] = 1;
+    end
+    wait_clk(1500);
+    drain();
+    check_hosts(hosts);
+    check_counters("after both resets and traffic");
+    set_stop(1);
+    wait_idle();
+    check_tables("after both resets");
+  endtask
+
+  // Run workload: sustained full-rate traffic
+
+  task automatic run_workload();
+    int hosts [$];
+    int lane_requests;
+    int index [2];
+    int burst_bank [2];
+    int burst_every;
+    int burst_length;
+    int bank;
+    int row;
+    int window;
+    longint start_taken;
+    realtime window_start;
+    realtime window_end;
+    real rate;
+    logic [31:0] conflicts;
+
+    bring_up();
+    host_range(hosts, 0, 64);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    generator.match_percent = 50;
+    lane_requests = 2600;
+    window = 2000;
+    void'($value$plusargs("window=%d", window));
+    if (lane_requests < window + 500)
+      lane_requests = window + 500;
+    burst_every = 112;
+    burst_length = 16;
+
+    // Successive requests of a lane take successive banks, lane 1 eight banks ahead.
+    // The two ports of a lane alternate, so even steps go to the first port.
+    index = '{0, 0};
+    for (int step = 0; step < lane_requests; step++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (step % burst_every >= burst_every - burst_length) begin
+          // A burst takes the lane's next bank in sequence, as one step
+          if (step % burst_every == burst_every - burst_length) begin
+            burst_bank[lane] = (index[lane] + 8 * lane) % 16;
+            index[lane]++;
+          end
+          bank = burst_bank[lane];
+          row = (step / burst_every + lane) % 4;
+        end else begin
+          bank = (index[lane] + 8 * lane) % 16;
+          row = (index[lane] / 16) % 4;
+          index[lane]++;
+        end
+        drivers[2 * lane + step % 2].push(generator.make(16 * row + bank, workload_opcode(test_random)));
+      end
+    end
+
+    wait_clk(300);
+    start_taken = taken_total;
+    window_start = $realtime;
+    wait_clk(window);
+    window_end = $realtime;
+    rate = real'(taken_total - start_taken) / window;
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+    $display("FIGURE workload_start_ns %0.1f", window_start);
+    $display("FIGURE workload_end_ns %0.1f", window_end);
+    if (rate < 2.0)
+      $display("workload: %0.3f requests a cycle against the goal of 2.0", rate);
+    drain();
+    reg_read_ok(REG_CONFLICT_COUNT, conflicts);
+    $display("workload: %0d conflicts in the sustained traffic", conflicts);
+
+    // Random hosts at full rate
+    generator.miss_percent = 0;
+    start_traffic(100);
+    wait_clk(300);
+    start_taken = taken_total;
+    wait_clk(window);
+    rate = real'(taken_total - start_taken) / window;
+    $display("FIGURE requests_per_cycle_random %0.3f", rate);
+    drain();
+    check_hosts(hosts);
+    check_counters("after the workload");
+  endtask
+
+  // Run latency: one request at a time, then one on each lane at once
+
+  task automatic run_latency();
+    int hosts [$];
+    longint start;
+    bring_up();
+    set_miss_keys();
+    host_range(hosts, 0, 16);
+    host_range(hosts, 100, 4);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    scoreboard.reset_latency();
+    measure_latency = 1;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 8; i++) begin
+        start = cycle + 4;
+        if (i == 7)
+          drivers[p].push(generator.make_miss(), start);
+        else
+          drivers[p].push(generator.make(hosts[(4 * p + i) % hosts.size()], workload_opcode(test_random)), start);
+        wait_clk(40);
+      end
+    for (int i = 0; i < 8; i++) begin
+      start = cycle + 4;
+      drivers[i % 2].push(generator.make(i, workload_opcode(test_random)), start);
+      drivers[2 + (i / 2) % 2].push(generator.make(i + 8, workload_opcode(test_random)), start);
+      wait_clk(40);
+    end
+    drain();
+    measure_latency = 0;
+    $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
+    $display("latency: %0d requests, shortest %0d cycles, longest %0d", scoreboard.latency_count,
+             scoreboard.latency_min, scoreboard.latency_max);
+    if (scoreboard.latency_max > LATENCY_LIMIT)
+      bench_log::error($sformatf("uncontended latency of %0d cycles is over %0d", scoreboard.latency_max, LATENCY_LIMIT));
+    if (scoreboard.latency_count != 48)
+      bench_log::error($sformatf("bench: %0d latencies measured, expected 48", scoreboard.latency_count));
+    check_counters("after the latency requests");
+  endtask
+
+  // Run shift: scan shift with random data, then back to functional mode
+
+  // One scan clock, 10 ns, rising 2.5 ns after the previous phase. Its
+  // eight chain inputs change on its falling edge.
+  task automatic scan_phase(int phase, int cycles);
+    #(2.5 * phase);
+    repeat (cycles) begin
+      scan_clk[phase] = 1'b1;
+      #(5.0);
+      scan_clk[phase] = 1'b0;
+      scan_in[8 * phase +: 8] = 8'(test_random.next32());
+      #(5.0);
+    end
+  endtask
+
+  task automatic run_shift();
+    int hosts [$];
+    int shift_cycles;
+    realtime shift_start;
+    realtime shift_end;
+
+    bring_up();
+    host_range(hosts, 0, 16);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    for (int i = 0; i < 32; i++)
+      drivers[i % 4].push(generator.next());
+    drain();
+
+    // The test controller stops the clocks while scan_en changes
+    check_outputs = 0;
+    check_ahb_outputs = 0;
+    check_reply_hold = 0;
+    clk_run = 0;
+    hclk_run = 0;
+    #(5.0);
+    test_mode = 1'b1;
+    #(2.0);
+    scan_en = 1'b1;
+    #(2.0);
+    shift_cycles = 300;
+    void'($value$plusargs("shift_cycles=%d", shift_cycles));
+    shift_start = $realtime;
+    $display("FIGURE shift_start_ns %0.1f", shift_start);
+    fork
+      scan_phase(0, shift_cycles);
+      scan_phase(1, shift_cycles);
+      scan_phase(2, shift_cycles);
+      scan_phase(3, shift_cycles);
+    join
+    shift_end = $realtime;
+    $display("FIGURE shift_end_ns %0.1f", shift_end);
+    scan_in = '0;
+    #(2.0);
+    scan_en = 1'b0;
+    #(2.0);
+    test_mode = 1'b0;
+    #(2.0);
+
+    // Functional mode again: reset with the clocks running, then load and check
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    clk_run = 1;
+    hclk_run = 1;
+    wait_clk(24);
+    wait_hclk(12);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    scoreboard.core_reset();
+    scoreboard.forget();
+    scoreboard.tables.clear();
+    layout.build(test_random);
+    wait_clk(6);
+    wait_hclk(6);
+    for (int p = 0; p < 4; p++) begin
+      drivers[p].valid = 0;
+      drivers[p].taken = 0;
+    end
+    check_outputs = 1;
+    check_ahb_outputs = 1;
+    check_reply_hold = 1;
+    control_value = '0;
+    write_control(1, 31);
+    set_mac_base(48'h0AAA_5555_0000);
+    set_now(32'h5000_0000);
+    wait_idle();
+    load_tables();
+    set_stop(0);
+    write_hosts(hosts);
+    for (int i = 0; i < 64; i++)
+      drivers[i % 4].push(generator.next());
+    drain();
+    check_hosts(hosts);
+    check_counters("after shift mode");
+  endtask
+
+  // Run xcheck: four-state outputs after reset. +xcheck_no_reset leaves both
+  // resets high, which must fail.
+
+  task automatic run_xcheck();
+    bit no_reset;
+    int hosts [$];
+    no_reset = $test$plusargs("xcheck_no_reset");
+    wait_clk(2);
+    if (!no_reset) begin
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+    end
+    fork
+      begin
+        wait_clk(4);
+        check_outputs = 1;
+      end
+      begin
+        wait_hclk(4);
+        check_ahb_outputs = 1;
+      end
+    join
+    wait_clk(20);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_clk(8);
+    wait_hclk(6);
+    if (no_reset) begin
+      wait_clk(100);
+      return;
+    end
+    scoreboard.core_reset();
+    check_reply_hold = 1;
+    write_control(1, 31);
+    set_now(32'h0000_1000);
+    wait_idle();
+    load_tables();
+    set_stop(0);
+    host_range(hosts, 0, 8);
+    write_hosts(hosts);
+    generator.use_hosts(hosts);
+    for (int i = 0; i < 16; i++)
+      drivers[i % 4].push(generator.next());
+    drain();
+  endtask
