@@ -42,6 +42,7 @@ endef
 
 include tools/flow.mk
 -include tools/sim.mk
+include model/model.mk
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DIR)/scan.odb
@@ -71,3 +72,9 @@ check_floorplan: $(PLACE_DEF)
 
 clean:
 	rm -rf $(FLOW_BUILD) build/signoff/$(TOP)-*.early
+
+# Continuous integration: the bench and mutants, the flow at full size, equivalence,
+# early sign-off and the floorplan check; the last line counts passed and failed steps
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -145,3 +145,33 @@ covers it. Rows marked M come from the Murphi models (``make model``).
      - A miss unless the offset bits removed by the stride shift are all zero;
        the rule and the example stand in the specification.
      - Bench run ``protocol`` (addresses between hosts).
+   * - M1
+     - Right after reset a clean write buffer still holds host A's row and
+       data; software reads A, the snapshot matches the clean buffer, and the
+       update starts from leftover data.
+     - serious
+     - The snapshot matches only a dirty buffer.
+     - Pipeline model; the RTL compares dirty and row at ``g+1``.
+   * - M2
+     - Lane 0 alternates hosts A and B of one bank back to back while software
+       reads A; counting only the cycles that a lane wins lets eviction cycles
+       hold the software access until cycle 31, past the bound of 20.
+     - serious
+     - Every cycle without a grant counts toward the 16.
+     - Pipeline model (granted within 20 cycles); bench run ``ahb`` (host
+       access against two hosts alternating on one bank).
+   * - M3
+     - Software reads a record, the router's ARP request makes the host
+       reachable, and software writes back the old record, losing that update.
+     - minor
+     - None in the design: whole-record writes are the contract. The
+       specification states the hazard and that software stops a host's
+       traffic before changing it where the loss matters.
+     - Message model (counterexample ``model_software_write_race``).
+   * - M4
+     - Real peers send late and duplicated ARP replies, advertisements, offers
+       and acknowledgements, which the update table calls unexpected.
+     - minor
+     - Kept as counted drops, as a DHCP client and an ARP cache do; the
+       transaction ID rule never accepts an answer to an earlier exchange.
+     - Message model; bench run ``protocol`` (every unexpected row).

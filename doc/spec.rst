@@ -265,14 +265,21 @@ cycle, for each bank:
 
 #. No requester is granted if the bank must evict its write buffer next cycle
    (below).
-#. A host access that has lost arbitration in 16 cycles in a row is granted.
+#. A host access that has not been granted in 16 cycles in a row is granted.
+   Every cycle without a grant counts, including cycles held for an eviction;
+   counting only the cycles that a lane won would let an eviction pattern
+   starve it (the pipeline model shows a lane alternating two hosts of one
+   bank keeping it waiting 31 cycles).
 #. Otherwise a lane is granted. When both lanes want the bank, the lane that
    did not win their last contention wins, and the host access waits.
 #. Otherwise the host access is granted.
 
 A grant is given whether or not the access reads the macro, so two accesses to
 one host are always at least one cycle apart, and one grant is given per bank
-per cycle. The loser waits in place, which holds its lane.
+per cycle. The loser waits in place, which holds its lane. A lane's head waits
+at most 7 cycles for its bank (pipeline model). A lane that alternates
+between two hosts of one bank gets 3 grants in 6 cycles, since every result
+then evicts the other host.
 
 Skipped reads
 -------------
@@ -293,7 +300,9 @@ The record that an update starts from is, newest first:
    host interface, if its host matches (the one-cycle loop);
 #. at select: the results registered at the end of ``g+2`` and ``g+1``, the
    youngest that matches;
-#. at select: the write buffer as it stood in ``g+1``, if it holds the host;
+#. at select: the write buffer as it stood in ``g+1``, if it is dirty and
+   holds the host (a clean buffer's host and data registers may hold leftovers,
+   since reset clears only the dirty flag);
 #. the macro data read in ``g+1``.
 
 This covers every earlier update. A result registered at the end of ``g`` or
@@ -349,6 +358,25 @@ has priority. Eviction cycles can still hold it, but each needs a grant three
 cycles earlier, so at most three follow, and the access is granted within 20
 cycles of reaching the arbiter. The whole access, with the crossing into
 ``clk`` and back, ends within 40 ``clk`` cycles plus 8 ``hclk`` cycles.
+
+Unexpected messages
+-------------------
+
+The message model (one host, a router and a DHCP server over a lossy,
+duplicating and reordering channel) shows that real peers do send what the
+update table calls unexpected: late or duplicated ARP replies and
+advertisements, offers after the host has moved on, and acknowledgements of
+earlier exchanges. Each is a copy or a late answer, so the table keeps them
+counted and dropped, as a DHCP client and an ARP cache would. The transaction
+ID rule never accepts an offer, acknowledgement or refusal of an earlier
+exchange.
+
+Software writes replace the whole record. A read, modify and write by software
+therefore undoes any traffic update that falls between its read and its
+write: for example an ARP request that makes the host reachable is lost when
+software writes back the record it read before. Software changes a record
+with live traffic only where that loss is acceptable, or stops that host's
+traffic first.
 
 Order between requesters
 ------------------------
@@ -443,13 +471,13 @@ both lanes' copies at once. Host records may be accessed at any time.
 Clocks
 ======
 
-=============================== ======================= ============================== ================
-clock                           port                    period                         modes
-=============================== ======================= ============================== ================
-``clk``                         ``clk``                 0.6897 ns (1.45 GHz)           func, capture
-``hclk``                        ``hclk``                2.0 ns, asynchronous to clk    func, capture
-``scan_clk0`` to ``scan_clk3``  same names              10 ns, rising at 0, 2.5, 5, 7.5 ns  shift
-=============================== ======================= ============================== ================
+=============================== ============= =================================== ================
+clock                           port          period                              modes
+=============================== ============= =================================== ================
+``clk``                         ``clk``       0.6897 ns (1.45 GHz)                func, capture
+``hclk``                        ``hclk``      2.0 ns, asynchronous to clk         func, capture
+``scan_clk0`` to ``scan_clk3``  same names    10 ns, rising at 0, 2.5, 5, 7.5 ns  shift
+=============================== ============= =================================== ================
 
 Setup uncertainty is 3% of each period (20.7 ps, 60 ps and 300 ps) and hold
 uncertainty 8 ps. ``test_mode`` and ``scan_en`` select the mode: func

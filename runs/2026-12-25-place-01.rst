@@ -1,6 +1,6 @@
-=====================================
+======================================
 First placement at 1.45 GHz (place-01)
-=====================================
+======================================
 
 The first pass of the flow through placement on the full design, without
 clock gating, at LANES = 2 (commit ``7512629``): synthesis, floorplan with the
