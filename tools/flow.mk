@@ -8,8 +8,9 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) --versio
 
 # LANES is the RTL's default unless given (make synth LANES=1).
 LANES ?=
-# Leakage weight of the faster thresholds, which holds SLVT under a quarter of the cells
-SYNTH_LEAK_PRICE ?= 0.5
+# Leakage weight of the faster thresholds: low enough for LVT on late paths,
+# and SLVT stays far under a quarter of the cells
+SYNTH_LEAK_PRICE ?= 0.1
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -96,3 +97,10 @@ $(FLOW_BUILD)/equiv/equiv.done: $(FLOW_BUILD)/equiv/inputs.sha
 	cd $(EQUIV_DIR) && $(CURDIR)/$(RUN) equiv $(EQUIV_DIR)/equiv.log $(EQCHECK) --config job.yaml
 	@grep -h 'Verdict' $(EQUIV_DIR)/equiv.log
 	touch $@
+
+# The team's tools must be on PATH
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done

@@ -22,9 +22,9 @@ foreach vt {R L SL} {
 
 # Cells
 # Every flop must have a scan twin (DFFHQN to SDFH, DFFLQN to SDFL), so the
-# x4 flops with a true output are barred. Scan flops and clock gates come in
-# later or by instance only.
+# x4 flops with a true output are barred. Scan flops come in later.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+unset_dont_use ICGx1_ASAP7_75t_R
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 set_thread_count $env(THREADS)
 source $platform/setRC.tcl
@@ -35,6 +35,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_reset_inputs {rst_n hresetn}
+
+# Clock gates for enabled registers of 16 bits and more. Their test enables
+# come out tied low and are joined to scan_en in the layout.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # Leakage weight on the faster thresholds, to keep SLVT within a quarter of the cells
 set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
@@ -50,7 +54,7 @@ read_rtl {*}$rtl_options {*}$env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cell_usage.rpt
