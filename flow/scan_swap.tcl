@@ -57,4 +57,45 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops swapped to scan flops, $kept kept plain"
 
+# Clock gates
+# Synthesis ties the test enable of the gates that it infers low. Every gate
+# must pass the clock while the chains shift, so each SE is joined to scan_en,
+# and a tie cell left with no load goes.
+set gates 0
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach iterm [$net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+set unjoined 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+        incr unjoined
+    }
+}
+puts "scan_swap: $gates clock gates, $joined test enables joined to scan_en, $unjoined not on scan_en"
+if {$unjoined} {
+    error "scan_swap: $unjoined clock gates keep their test enable off scan_en"
+}
+
 write_db $out_dir/scan.odb

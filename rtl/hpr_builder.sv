@@ -63,6 +63,10 @@ module hpr_builder
   logic [16:0] sum_xid;
   logic [16:0] sum_seq_mac;
   logic [16:0] sum_mac;
+  logic [16:0] request_xid_sum;
+  logic [16:0] record_xid_sum;
+  logic [16:0] seq_mac_sum;
+  logic [16:0] mac_sum;
 
   // Stage 2 and 3 inputs
   logic [18:0] sum_all;
@@ -108,11 +112,18 @@ module hpr_builder
     f.seq     = send ? in_data.record.seq : 10'd0;
   end
 
-  // Pairwise sums of the eight checksum words
+  // Pairwise sums of the eight checksum words. Each sum is formed from the
+  // stored fields, and the action and template only pick or clear it
+  // afterwards, which keeps their decode off the adders.
+  assign request_xid_sum = {1'b0, in_data.lane_request.request.xid[31:16]} + {1'b0, in_data.lane_request.request.xid[15:0]};
+  assign record_xid_sum  = {1'b0, in_data.record.xid[31:16]} + {1'b0, in_data.record.xid[15:0]};
+  assign seq_mac_sum     = {7'd0, in_data.record.seq} + {1'b0, mac_base[47:32]};
+  assign mac_sum         = {1'b0, mac_base[31:16]} + {1'b0, mac_base[15:12], in_data.host};
+
   assign sum_key     = {1'b0, f.key[31:16]} + {1'b0, f.key[15:0]};
-  assign sum_xid     = {1'b0, f.xid[31:16]} + {1'b0, f.xid[15:0]};
-  assign sum_seq_mac = {7'd0, f.seq} + {1'b0, f.src_mac[47:32]};
-  assign sum_mac     = {1'b0, f.src_mac[31:16]} + {1'b0, f.src_mac[15:0]};
+  assign sum_xid     = (send & dhcp_template) ? record_xid_sum : request_xid_sum;
+  assign sum_seq_mac = send ? seq_mac_sum : 17'd0;
+  assign sum_mac     = send ? mac_sum : 17'd0;
 
   // Total of the four pairs
   assign sum_all = {2'b00, s1_sum_key} + {2'b00, s1_sum_xid} + {2'b00, s1_sum_seq_mac} + {2'b00, s1_sum_mac};

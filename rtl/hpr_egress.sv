@@ -1,7 +1,9 @@
 // Reply egress: per port a four-entry reply buffer and a registered output slice.
 // A lane's builder hold is a register, raised when a reply buffer of the lane's ports has
 // fewer than two free entries (with LANES = 1, any of the four ports). The counter pulses
-// are registered one cycle after each reply transfer.
+// are registered one cycle after each reply transfer. The output slice of each port
+// loads through a clock gate, so that the late rsp_ready reaches one gate enable
+// rather than the 256 data flops.
 module hpr_egress
   import hpr_pkg::*;
 #(
@@ -9,6 +11,7 @@ module hpr_egress
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [1:0]        in_valid,
   input  reply_t [1:0]      in_data,
   output logic [1:0]        builder_hold,
@@ -34,6 +37,9 @@ module hpr_egress
   logic   [3:0]            slice_load;
   logic   [3:0]            transfer;
   logic   [3:0]            nearly_full;
+  logic   [3:0][2:0]       count_kept;
+  logic   [3:0][2:0]       count_taken;
+  logic   [3:0]            slice_clk;
 
   reply_t [3:0]            slice_data;
   logic   [3:0]            slice_valid;
@@ -66,7 +72,15 @@ module hpr_egress
     end
   end
 
-  // Buffer control
+  // Buffer control. The count after a push is formed both ways, so the pop
+  // from the port's ready only picks one.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      count_kept[p]  = push[p] ? count[p] + 3'd1 : count[p];
+      count_taken[p] = push[p] ? count[p] : count[p] - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -80,11 +94,7 @@ module hpr_egress
         if (pop[p]) begin
           read_pointer[p] <= read_pointer[p] + 2'd1;
         end
-        if (push[p] & ~pop[p]) begin
-          count[p] <= count[p] + 3'd1;
-        end else if (pop[p] & ~push[p]) begin
-          count[p] <= count[p] - 3'd1;
-        end
+        count[p] <= pop[p] ? count_taken[p] : count_kept[p];
       end
     end
   end
@@ -113,12 +123,21 @@ module hpr_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (slice_load[p]) begin
-        slice_data[p] <= head[p];
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_slice
+    reply_t data;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (slice_load[p]),
+      .scan_en (scan_en),
+      .gclk    (slice_clk[p])
+    );
+
+    always_ff @(posedge slice_clk[p]) begin
+      data <= head[p];
     end
+
+    assign slice_data[p] = data;
   end
 
   // Builder holds

@@ -2,7 +2,7 @@
 //
 // The update stage never stops, so the buffer has no full output. Credits in
 // the arbitration stage keep the number of items in flight and stored at eight
-// or fewer. The builder reads the head combinationally. Only the fields that
+// or fewer. The builder reads the head from a register. Only the fields that
 // reach the reply are stored: the time stamp and the record apart from its xid
 // and seq read as zero at the head.
 module hpr_elastic
@@ -27,13 +27,19 @@ module hpr_elastic
     logic [9:0]  seq;
   } entry_t;
 
-  entry_t      entry [8];
+  entry_t      storage [7];
   entry_t      incoming;
   entry_t      head;
+  logic        head_valid;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
-  logic [3:0]  count;
+  logic [2:0]  stored;
   logic        pop;
+  logic        head_free;
+  logic        head_load;
+  logic        bypass;
+  logic        refill;
+  logic        store;
 
   assign incoming.request     = push_data.lane_request.request;
   assign incoming.port        = push_data.lane_request.port;
@@ -43,9 +49,7 @@ module hpr_elastic
   assign incoming.xid         = push_data.record.xid;
   assign incoming.seq         = push_data.record.seq;
 
-  assign head      = entry[read_pointer];
-  assign out_valid = (count != 4'd0);
-  assign pop       = take & out_valid;
+  assign out_valid = head_valid;
 
   always_comb begin
     out_data                      = '0;
@@ -58,27 +62,49 @@ module hpr_elastic
     out_data.record.seq           = head.seq;
   end
 
+  // The head is a register of its own. It takes the oldest stored entry, or
+  // the pushed one straight away when nothing is stored, so an item reaches
+  // the builder in the cycle after its push, as from a plain buffer. The head
+  // and the seven stored entries hold the eight that the credits allow.
+  assign pop       = take & head_valid;
+  assign head_free = ~head_valid | pop;
+  assign refill    = head_free & (stored != 3'd0);
+  assign bypass    = head_free & (stored == 3'd0) & push;
+  assign head_load = refill | bypass;
+  assign store     = push & ~bypass;
+
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    return (pointer == 3'd6) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
   // pointers
   always_ff @(posedge clk) begin
     if (rst) begin
+      head_valid    <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
+      stored        <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+      head_valid <= (head_valid & ~pop) | head_load;
+      if (store) begin
+        write_pointer <= advance(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+      if (refill) begin
+        read_pointer <= advance(read_pointer);
       end
-      count <= count + {3'd0, push} - {3'd0, pop};
+      stored <= stored + {2'd0, store} - {2'd0, refill};
     end
   end
 
-  // storage
+  // Storage and head. A push always writes the slot at the write pointer,
+  // which is free, and the pointer moves only when the entry stays there.
+  // This keeps the late take off the enables of the storage.
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_pointer] <= incoming;
+      storage[write_pointer] <= incoming;
+    end
+    if (head_load) begin
+      head <= refill ? storage[read_pointer] : incoming;
     end
   end
 

@@ -1,8 +1,9 @@
 // Tree search of one lane. Levels 0 to 4 compare the key with the shared flop
 // keys, one level a stage. Levels 5 to 7 take two stages each: the node drives
-// the SRAM address, and the compare after the SRAM output registers the next
-// node. After level 7 the node number is the range index. The front hold stops
-// the stage clock; the table port reaches the SRAMs only while the lane is idle.
+// the SRAM address, and the stage after the read registers the compare, which
+// completes the next node in front of the next address. After level 7 the node
+// number is the range index. The front hold stops the stage clock; the table
+// port reaches the SRAMs only while the lane is idle.
 module hpr_search
   import hpr_pkg::*;
 (
@@ -25,35 +26,78 @@ module hpr_search
   output logic                 busy
 );
 
+  // Key against node key in 8-bit chunks. A stage registers the chunk
+  // results and the next one combines them, so no stage holds a whole 64-bit
+  // compare behind a key select or an SRAM read.
+  typedef struct packed {
+    logic [7:1] above;
+    logic [7:1] equal;
+    logic       low_at_least;
+  } chunks_t;
+
+  function automatic chunks_t compare_chunks(input logic [63:0] key, input logic [63:0] node_key);
+    chunks_t result;
+    for (int c = 1; c < 8; c++) begin
+      result.above[c] = key[8 * c +: 8] > node_key[8 * c +: 8];
+      result.equal[c] = key[8 * c +: 8] == node_key[8 * c +: 8];
+    end
+    result.low_at_least = key[7:0] >= node_key[7:0];
+    return result;
+  endfunction
+
+  // The chunks merge in pairs, high over low, in three steps.
+  function automatic logic at_least(input chunks_t chunks);
+    logic [7:0] above;
+    logic [7:0] equal;
+    above = {chunks.above, chunks.low_at_least};
+    equal = {chunks.equal, 1'b0};
+    for (int span = 1; span < 8; span *= 2) begin
+      for (int c = 0; c < 8; c += 2 * span) begin
+        above[c] = above[c + span] | (equal[c + span] & above[c]);
+        equal[c] = equal[c + span] & equal[c];
+      end
+    end
+    return above[0];
+  endfunction
+
   logic            stage_clk;
   logic [12:2]     stage_valid;
   lane_request_t   stage_request [2:12];
 
   // node registers, named by stage
-  logic            s2_node;
   logic [1:0]      s3_node;
   logic [2:0]      s4_node;
   logic [3:0]      s5_node;
   logic [4:0]      s6_node;
   logic [4:0]      s7_node;
+  logic [4:0]      s8_parent;
   logic [5:0]      s8_node;
   logic [5:0]      s9_node;
+  logic [5:0]      s10_parent;
   logic [6:0]      s10_node;
   logic [6:0]      s11_node;
+  logic [6:0]      s12_parent;
   logic [7:0]      s12_node;
 
   logic [3:0]      s3_select;
   logic [7:0]      s4_select;
-  logic [15:0]     s5_select;
+
+  // chunk results for the keys that the next level may need
+  chunks_t         s2_level0;
+  chunks_t [1:0]   s2_level1;
+  chunks_t [3:0]   s3_level2;
+  chunks_t [1:0]   s4_level3;
+  chunks_t [1:0]   s5_level4;
+  chunks_t         s8_level5;
+  chunks_t         s10_level6;
+  chunks_t         s12_level7;
 
   logic [1:0][63:0]  level1_keys;
   logic [3:0][63:0]  level2_keys;
   logic [7:0][63:0]  level3_keys;
   logic [15:0][63:0] level4_keys;
-  logic [63:0]       level1_key;
-  logic [63:0]       level2_key;
-  logic [63:0]       level3_key;
-  logic [63:0]       level4_key;
+  logic [1:0][63:0]  level3_pair;
+  logic [1:0][63:0]  level4_pair;
   logic              level0_right;
   logic              level1_right;
   logic              level2_right;
@@ -99,54 +143,59 @@ module hpr_search
     end
   end
 
-  // Levels 0 to 4: flop keys. From level 2 on each stage keeps the node
-  // one-hot beside the binary one, so the key select is an AND-OR with no
-  // decode ahead of the compare.
+  // Levels 0 to 4: flop keys. Each stage combines the chunk results that
+  // the stage before registered, picked by the node, and compares the key
+  // with the keys that the next level may need: all of levels 0 to 2, and the
+  // two children of the node from level 3 on. The one-hot node makes each
+  // pair select an AND-OR.
   assign level1_keys = tree_keys[2:1];
   assign level2_keys = tree_keys[6:3];
   assign level3_keys = tree_keys[14:7];
   assign level4_keys = tree_keys[30:15];
 
-  assign level1_key = level1_keys[s2_node];
-
   always_comb begin
-    level2_key = '0;
-    level3_key = '0;
-    level4_key = '0;
-    for (int i = 0; i < 4; i++) begin
-      level2_key |= {64{s3_select[i]}} & level2_keys[i];
-    end
-    for (int i = 0; i < 8; i++) begin
-      level3_key |= {64{s4_select[i]}} & level3_keys[i];
-    end
-    for (int i = 0; i < 16; i++) begin
-      level4_key |= {64{s5_select[i]}} & level4_keys[i];
+    level3_pair = '0;
+    level4_pair = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        level3_pair[b] |= {64{s3_select[i]}} & level3_keys[2 * i + b];
+      end
+      for (int i = 0; i < 8; i++) begin
+        level4_pair[b] |= {64{s4_select[i]}} & level4_keys[2 * i + b];
+      end
     end
   end
 
-  assign level0_right = in_data.request.key >= tree_keys[0];
-  assign level1_right = stage_request[2].request.key >= level1_key;
-  assign level2_right = stage_request[3].request.key >= level2_key;
-  assign level3_right = stage_request[4].request.key >= level3_key;
-  assign level4_right = stage_request[5].request.key >= level4_key;
+  assign level0_right = at_least(s2_level0);
+  assign level1_right = at_least(s2_level1[level0_right]);
+  assign level2_right = at_least(s3_level2[s3_node]);
+  assign level3_right = at_least(s4_level3[s4_node[0]]);
+  assign level4_right = at_least(s5_level4[s5_node[0]]);
 
   always_ff @(posedge stage_clk) begin
-    s2_node <= level0_right;
-    s3_node <= {s2_node, level1_right};
+    s3_node <= {level0_right, level1_right};
     s4_node <= {s3_node, level2_right};
     s5_node <= {s4_node, level3_right};
     s6_node <= {s5_node, level4_right};
   end
 
   always_ff @(posedge stage_clk) begin
-    s3_select <= 4'd1 << {s2_node, level1_right};
+    s3_select <= 4'd1 << {level0_right, level1_right};
     for (int i = 0; i < 4; i++) begin
       s4_select[2 * i] <= s3_select[i] & ~level2_right;
       s4_select[2 * i + 1] <= s3_select[i] & level2_right;
     end
-    for (int i = 0; i < 8; i++) begin
-      s5_select[2 * i] <= s4_select[i] & ~level3_right;
-      s5_select[2 * i + 1] <= s4_select[i] & level3_right;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    s2_level0 <= compare_chunks(in_data.request.key, tree_keys[0]);
+    for (int b = 0; b < 2; b++) begin
+      s2_level1[b] <= compare_chunks(in_data.request.key, level1_keys[b]);
+      s4_level3[b] <= compare_chunks(stage_request[3].request.key, level3_pair[b]);
+      s5_level4[b] <= compare_chunks(stage_request[4].request.key, level4_pair[b]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      s3_level2[i] <= compare_chunks(stage_request[2].request.key, level2_keys[i]);
     end
   end
 
@@ -212,14 +261,23 @@ module hpr_search
     .rdata   (level7_rdata)
   );
 
+  // SRAM levels: the stage after the read registers the chunk results, and
+  // the node is completed in front of the next address.
   always_ff @(posedge stage_clk) begin
     s7_node <= s6_node;
-    s8_node <= {s7_node, stage_request[7].request.key >= {level5_high_rdata[31:0], level5_low_rdata[31:0]}};
+    s8_parent <= s7_node;
+    s8_level5 <= compare_chunks(stage_request[7].request.key, {level5_high_rdata[31:0], level5_low_rdata[31:0]});
     s9_node <= s8_node;
-    s10_node <= {s9_node, stage_request[9].request.key >= level6_rdata};
+    s10_parent <= s9_node;
+    s10_level6 <= compare_chunks(stage_request[9].request.key, level6_rdata);
     s11_node <= s10_node;
-    s12_node <= {s11_node, stage_request[11].request.key >= level7_rdata};
+    s12_parent <= s11_node;
+    s12_level7 <= compare_chunks(stage_request[11].request.key, level7_rdata);
   end
+
+  assign s8_node = {s8_parent, at_least(s8_level5)};
+  assign s10_node = {s10_parent, at_least(s10_level6)};
+  assign s12_node = {s12_parent, at_least(s12_level7)};
 
   // table reads
   always_ff @(posedge clk) begin

@@ -481,11 +481,17 @@ module hpr_state
     logic              buffer_dirty;
     logic [7:0]        buffer_row;
     host_record_t      buffer_record;
-    host_record_t      result_in;
+    logic              buffer_pending;
+    logic [1:0]        buffer_source;
+    host_record_t      buffer_data;
     host_record_t      fetch_record;
     logic              mem_ce;
     logic [7:0]        mem_addr;
     logic [127:0]      mem_rdata;
+    logic              dirty_next;
+    logic [7:0]        buffer_row_next;
+    logic              block_next;
+    logic              blocked;
 
     // Track slot t holds the access granted t cycles ago: 1 access, 2 bank
     // out, 3 select, 4 update.
@@ -529,23 +535,41 @@ module hpr_state
       .ce      (mem_ce),
       .we      (drain),
       .addr    (mem_addr),
-      .wdata   (buffer_record),
+      .wdata   (buffer_data),
       .rdata   (mem_rdata)
     );
 
-    // write buffer
+    // Write buffer. A result enters the buffer at the edge that registers it,
+    // but its data is copied from the result register one cycle later, so
+    // that only registered data travels from the update units to the banks.
+    // Until then the buffer reads through to the result register, which holds
+    // the same record for that cycle.
+    always_ff @(posedge clk_bank) begin
+      if (rst) begin
+        buffer_pending <= 1'b0;
+      end else begin
+        buffer_pending <= track_valid[4];
+      end
+    end
+
     always_comb begin
-      case (track_source[4])
-        2'd0:    result_in = next_record[0];
-        2'd1:    result_in = next_record[1];
-        default: result_in = next_record[HOST];
-      endcase
+      buffer_data = buffer_record;
+      if (buffer_pending) begin
+        case (buffer_source)
+          2'd0:    buffer_data = result_record[0];
+          2'd1:    buffer_data = result_record[1];
+          default: buffer_data = result_record[HOST];
+        endcase
+      end
     end
 
     always_ff @(posedge clk_bank) begin
       if (track_valid[4]) begin
         buffer_row    <= track_row[4];
-        buffer_record <= result_in;
+        buffer_source <= track_source[4];
+      end
+      if (buffer_pending) begin
+        buffer_record <= buffer_data;
       end
     end
 
@@ -555,7 +579,7 @@ module hpr_state
     // eviction, so the copy taken is never older.
     always_ff @(posedge clk_bank) begin
       if (track_valid[2]) begin
-        fetch_record <= snapshot_hit ? buffer_record : host_record_t'(mem_rdata);
+        fetch_record <= snapshot_hit ? buffer_data : host_record_t'(mem_rdata);
       end
     end
 
@@ -564,9 +588,23 @@ module hpr_state
     // The access now in select registers its result at the end of the next
     // cycle. If the buffer will then be dirty for another host, that cycle is
     // an eviction and must be free of reads, so this cycle takes no grant.
-    assign bank_block[k] = track_valid[3]
-                         & ((track_valid[4] & (track_row[4] != track_row[3]))
-                            | (buffer_dirty & (buffer_row != track_row[3])));
+    // The condition is formed a cycle ahead from the next state of the track
+    // and the buffer, so the arbiter reads it from a register.
+    assign dirty_next      = track_valid[4] | (buffer_dirty & ~drain);
+    assign buffer_row_next = track_valid[4] ? track_row[4] : buffer_row;
+    assign block_next      = track_valid[2]
+                           & ((track_valid[3] & (track_row[3] != track_row[2]))
+                              | (dirty_next & (buffer_row_next != track_row[2])));
+
+    always_ff @(posedge clk_bank) begin
+      if (rst) begin
+        blocked <= 1'b0;
+      end else begin
+        blocked <= block_next;
+      end
+    end
+
+    assign bank_block[k] = blocked;
   end
 
 endmodule

@@ -2,18 +2,22 @@
 // synchronous to clk. Two synchronizer stages take the assertion asynchronously and the
 // release synchronously; two ordinary stages behind them make the assertion synchronous
 // as well, so every flop of the domain sees rst change on the same timed edge.
-// In test_mode the synchronizer is bypassed: rst = ~rst_n_in.
-module reset_sync (
-  input  logic clk,
-  input  logic rst_n_in,
-  input  logic test_mode,
-  output logic rst
+// The last stage is built COPIES times, one copy for each group of loads, so that no
+// single flop drives the whole domain. In test_mode the synchronizer is bypassed:
+// rst = ~rst_n_in on every copy.
+module reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n_in,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] rst
 );
 
-  logic meta_n_q;
-  logic sync_n_q;
-  logic stage3_n_q;
-  logic stage4_n_q;
+  logic              meta_n_q;
+  logic              sync_n_q;
+  logic              stage3_n_q;
+  logic [COPIES-1:0] stage4_n_q;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -27,9 +31,9 @@ module reset_sync (
 
   always_ff @(posedge clk) begin
     stage3_n_q <= sync_n_q;
-    stage4_n_q <= stage3_n_q;
+    stage4_n_q <= {COPIES{stage3_n_q}};
   end
 
-  assign rst = test_mode ? ~rst_n_in : ~stage4_n_q;
+  assign rst = test_mode ? {COPIES{~rst_n_in}} : ~stage4_n_q;
 
 endmodule

@@ -64,7 +64,6 @@ module viola_hpr
   logic [3:0]  scan_clk;
   logic        hclk_g;
   logic        test_clock_select;
-  logic        rst;
   logic        hrst;
 
   assign scan_clk          = {scan_clk3, scan_clk2, scan_clk1, scan_clk0};
@@ -105,12 +104,30 @@ module viola_hpr
     .clk_out  (hclk_g)
   );
 
-  reset_sync u_rst_sync (
+  // The core reset has a last stage of its own for each unit: ingress,
+  // host state, egress, configuration, then search, range and builder of
+  // each lane.
+  localparam int RESET_COPIES = 4 + 3 * LANES;
+
+  logic [RESET_COPIES-1:0] rst;
+  logic                    rst_ingress;
+  logic                    rst_state;
+  logic                    rst_egress;
+  logic                    rst_config;
+
+  reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) u_rst_sync (
     .clk       (clk_ph[3]),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst       (rst)
   );
+
+  assign rst_ingress = rst[0];
+  assign rst_state   = rst[1];
+  assign rst_egress  = rst[2];
+  assign rst_config  = rst[3];
 
   reset_sync u_hrst_sync (
     .clk       (hclk_g),
@@ -219,7 +236,7 @@ module viola_hpr
     .LANES (LANES)
   ) u_ingress (
     .clk        (clk_ph[0]),
-    .rst        (rst),
+    .rst        (rst_ingress),
     .scan_en    (scan_en),
     .req_valid  (req_valid),
     .req_data   (req_data),
@@ -247,7 +264,7 @@ module viola_hpr
 
     hpr_search u_search (
       .clk         (clk_ph[0]),
-      .rst         (rst),
+      .rst         (rst[4 + 3 * l]),
       .scan_en     (scan_en),
       .hold        (front_hold[l]),
       .in_valid    (lane_valid[l]),
@@ -267,7 +284,7 @@ module viola_hpr
 
     hpr_range u_range (
       .clk         (clk_ph[1]),
-      .rst         (rst),
+      .rst         (rst[5 + 3 * l]),
       .scan_en     (scan_en),
       .hold        (front_hold[l]),
       .in_valid    (search_valid[l]),
@@ -285,7 +302,7 @@ module viola_hpr
 
     hpr_builder u_builder (
       .clk       (clk_ph[2]),
-      .rst       (rst),
+      .rst       (rst[6 + 3 * l]),
       .scan_en   (scan_en),
       .hold      (builder_hold[l]),
       .in_valid  (build_valid[l]),
@@ -320,7 +337,7 @@ module viola_hpr
   ) u_state (
     .clk_bank   (clk_ph[1]),
     .clk_pipe   (clk_ph[2]),
-    .rst        (rst),
+    .rst        (rst_state),
     .scan_en    (scan_en),
     .in_valid   (range_valid),
     .in_data    (range_data),
@@ -343,7 +360,8 @@ module viola_hpr
     .LANES (LANES)
   ) u_egress (
     .clk             (clk_ph[3]),
-    .rst             (rst),
+    .rst             (rst_egress),
+    .scan_en         (scan_en),
     .in_valid        (reply_valid),
     .in_data         (reply_data),
     .builder_hold    (builder_hold),
@@ -361,7 +379,7 @@ module viola_hpr
     .LANES (LANES)
   ) u_config (
     .clk                (clk_ph[3]),
-    .rst                (rst),
+    .rst                (rst_config),
     .xreq               (xreq),
     .xop                (xop),
     .xoffset            (xoffset),
@@ -426,7 +444,7 @@ module viola_hpr
     .xerror        (xerror),
     .xrdata        (xrdata),
     .xrdata_wide   (xrdata_wide),
-    .core_rst      (rst)
+    .core_rst      (rst_config)
   );
 
 endmodule
