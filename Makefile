@@ -68,7 +68,7 @@ early: $(PLACE_DEF)
 
 # Floorplan targets on the placed block
 check_floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --sources $(PDN_DIR)/sources.txt --config signoff/$(TOP).toml
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --sources $(PDN_DIR)/sources.txt --config signoff/$(TOP).sources.toml
 
 clean:
 	rm -rf $(FLOW_BUILD) build/signoff/$(TOP)-*.early

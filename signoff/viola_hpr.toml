@@ -1,5 +1,5 @@
 # Viola-HPR, one flat level. Variants: func (default) and shift, for power and drop.
-include = ["signoff/viola_hpr.limits.toml", "signoff/power_$variant.limits.toml"]
+include = ["signoff/viola_hpr.limits.toml", "signoff/power_$variant.limits.toml", "signoff/viola_hpr.sources.toml"]
 name = "viola_hpr-$variant"
 design = "design.json"
 # Over 100,000 cells in one level
@@ -103,80 +103,3 @@ reason = "request and acknowledge of the AHB handshake, and the core reset seen 
 scheme = "qualified"
 from = ["u_ahb.xop_q", "u_ahb.xoffset_q", "u_ahb.xwdata_q", "u_ahb.data_reg", "u_config.xerror_q", "u_config.xrdata_q", "u_config.xrdata_wide_q"]
 reason = "held by the handshake until the synchronized request or acknowledge takes it"
-
-# Feed points: the M9 straps under each 16 um bump pad, as flow/pdn.tcl builds them
-[power]
-sources.VDD = [
-  ["M9", 16.160, 27.660],
-  ["M9", 8.160, 27.660],
-  ["M9", 16.160, 127.660],
-  ["M9", 8.160, 127.660],
-  ["M9", 16.160, 227.660],
-  ["M9", 8.160, 227.660],
-  ["M9", 16.160, 327.660],
-  ["M9", 8.160, 327.660],
-  ["M9", 64.160, 77.660],
-  ["M9", 56.160, 77.660],
-  ["M9", 64.160, 177.660],
-  ["M9", 56.160, 177.660],
-  ["M9", 64.160, 277.660],
-  ["M9", 56.160, 277.660],
-  ["M9", 112.160, 27.660],
-  ["M9", 104.160, 27.660],
-  ["M9", 112.160, 127.660],
-  ["M9", 104.160, 127.660],
-  ["M9", 112.160, 227.660],
-  ["M9", 104.160, 227.660],
-  ["M9", 112.160, 327.660],
-  ["M9", 104.160, 327.660],
-  ["M9", 168.160, 77.660],
-  ["M9", 160.160, 77.660],
-  ["M9", 168.160, 177.660],
-  ["M9", 160.160, 177.660],
-  ["M9", 168.160, 277.660],
-  ["M9", 160.160, 277.660],
-  ["M9", 216.160, 27.660],
-  ["M9", 208.160, 27.660],
-  ["M9", 216.160, 127.660],
-  ["M9", 208.160, 127.660],
-  ["M9", 216.160, 227.660],
-  ["M9", 208.160, 227.660],
-  ["M9", 216.160, 327.660],
-  ["M9", 208.160, 327.660],
-]
-sources.VSS = [
-  ["M9", 12.160, 77.660],
-  ["M9", 4.160, 77.660],
-  ["M9", 12.160, 177.660],
-  ["M9", 4.160, 177.660],
-  ["M9", 12.160, 277.660],
-  ["M9", 4.160, 277.660],
-  ["M9", 68.160, 27.660],
-  ["M9", 60.160, 27.660],
-  ["M9", 68.160, 127.660],
-  ["M9", 60.160, 127.660],
-  ["M9", 68.160, 227.660],
-  ["M9", 60.160, 227.660],
-  ["M9", 68.160, 327.660],
-  ["M9", 60.160, 327.660],
-  ["M9", 116.160, 77.660],
-  ["M9", 108.160, 77.660],
-  ["M9", 116.160, 177.660],
-  ["M9", 108.160, 177.660],
-  ["M9", 116.160, 277.660],
-  ["M9", 108.160, 277.660],
-  ["M9", 164.160, 27.660],
-  ["M9", 156.160, 27.660],
-  ["M9", 164.160, 127.660],
-  ["M9", 156.160, 127.660],
-  ["M9", 164.160, 227.660],
-  ["M9", 156.160, 227.660],
-  ["M9", 164.160, 327.660],
-  ["M9", 156.160, 327.660],
-  ["M9", 212.160, 77.660],
-  ["M9", 204.160, 77.660],
-  ["M9", 212.160, 177.660],
-  ["M9", 204.160, 177.660],
-  ["M9", 212.160, 277.660],
-  ["M9", 204.160, 277.660],
-]
