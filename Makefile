@@ -78,3 +78,7 @@ clean:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# The small layout picture of the README, made from the flow's picture
+runs/layout.png: $(PICTURE)
+	convert $(PICTURE) -resize 420x -colors 64 -strip $@

@@ -11,4 +11,5 @@ run          commit     stage         WNS (ps)  TNS (ns)  hold   overflow   DRC 
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================
 sizing       d8b0141    synthesis     n/a       n/a       n/a    n/a        n/a    42,805      2026-12-25-sizing.rst
 place-01     7512629    placement     -90.4     -38.0     n/a    0          n/a    42,805      2026-12-25-place-01.rst
+place-02     d7d454c    placement     +16.5     0         n/a    0          n/a    41,877      2026-12-25-place-02.rst
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Continuous-integration steps: each runs to the end, and the summary counts them.
+# Usage: scripts/ci.sh [STEP...]   (default: every step)
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+export THREADS
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$(date +%s)
+    echo "== $name: $*"
+    "$@" > "$log" 2>&1
+    local status=$?
+    local seconds=$(( $(date +%s) - start ))
+    tail -n 4 "$log"
+    if [ $status -eq 0 ]; then
+        echo "== $name passed in $seconds s"
+        passed=$((passed + 1))
+    else
+        echo "== $name FAILED (exit $status) in $seconds s; log $log"
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+steps=("$@")
+if [ ${#steps[@]} -eq 0 ]; then
+    steps=(lint function flow slack equiv early floorplan)
+fi
+
+for name in "${steps[@]}"; do
+    case $name in
+        lint)      step lint make lint ;;
+        function)  step function signoff run signoff/viola_hpr.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci-function ;;
+        flow)      step flow make place THREADS="$THREADS" ;;
+        slack)     step slack python3 scripts/check_slack.py build/flow/place/place.log signoff/pending ;;
+        equiv)     step equiv make equiv THREADS="$THREADS" ;;
+        early)     step early make early ;;
+        floorplan) step floorplan make check_floorplan ;;
+        *)         echo "unknown step $name"; failed=$((failed + 1)); failures+=("$name") ;;
+    esac
+done
+
+if [ $failed -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
