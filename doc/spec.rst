@@ -551,7 +551,10 @@ The first two stages clear as soon as the pin falls, so the internal reset
 asserts 1 to 2 cycles after the pin falls, on a clock edge, and releases 3 to
 4 cycles after it rises. Flops reset synchronously from the
 internal reset, since ASAP7 scan flops have no reset pin. In ``test_mode`` the
-synchronizer is bypassed so that the tester controls reset directly.
+synchronizer is bypassed so that the tester controls reset directly. The core
+synchronizer's last stage is built once for each unit, so that each copy
+drives only its own unit's flops and the reset reaches over 10,000 flops in one
+timed cycle.
 
 Only control state is reset: valid flags, counters, pointers, state machines,
 configuration registers and the handshake. Data registers, tree keys and the
