@@ -51,6 +51,70 @@ $(PLACE_DEF): $(PLACE_DIR)/inputs.sha
 	$(RUN) place $(PLACE_DIR)/place.log $(LAYPNR_RUN) flow/place.tcl
 	@grep '^place:\|^worst slack\|^tns\|GRT-9011' $(PLACE_DIR)/place.log
 
+# Clock tree, with setup and hold repair behind it
+$(CTS_DIR)/inputs.sha: $(PLACE_DEF) FORCE
+	$(call stamp,$@,$(PLACE_DIR)/place.odb $(FLOW_SCRIPTS) flow/cts.tcl tools/laypnr_hooks.tcl $(SDC_FILES),$(TOOL_VERSIONS))
+
+$(CTS_DEF): $(CTS_DIR)/inputs.sha
+	$(RUN) cts $(CTS_DIR)/cts.log $(LAYPNR_RUN) flow/cts.tcl
+	@grep '^cts: \(u_clk\|register\|hold\)\|CTS-0901\|^worst slack' $(CTS_DIR)/cts.log
+
+# Global and detailed routing, repair on extracted wires, fillers
+$(ROUTE_DIR)/inputs.sha: $(CTS_DEF) FORCE
+	$(call stamp,$@,$(CTS_DIR)/cts.odb $(FLOW_SCRIPTS) flow/route.tcl tools/laypnr_hooks.tcl $(SDC_FILES),$(TOOL_VERSIONS))
+
+$(ROUTE_DEF): $(ROUTE_DIR)/inputs.sha
+	$(RUN) route $(ROUTE_DIR)/route.log $(LAYPNR_RUN) flow/route.tcl
+	@grep '^route:\|GRT-9011\|GRT-9038\|^worst slack\|^tns' $(ROUTE_DIR)/route.log | tail -n 12
+
+# GDS
+# KLayout merges the routed DEF with the cells' layouts. The LEF paths of the
+# technology file count from the DEF's folder, or the vias are lost with only
+# a warning. The SRAMs have no layout and stay empty cells.
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DEF) FORCE
+	$(call stamp,$@,$(ROUTE_DEF) scripts/gds_pins.py,$(shell $(KLAYOUT) -v 2>&1))
+
+$(GDS): $(FINAL_DIR)/inputs.sha
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FINAL_DIR)/$(TOP).lyt --lef-files $(KIT_LEFS) --reference-dir $(ROUTE_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' $(RUN) gds_merge $(FINAL_DIR)/gds_merge.log $(KLAYOUT) -zz -rd design_name=$(TOP) \
+		-rd in_def=$(ROUTE_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(FINAL_DIR)/$(TOP).lyt -rd out_file=$(FINAL_DIR)/merged.gds -r $(FLOW_HOME)/util/def2stream.py
+	$(RUN) gds_pins $(FINAL_DIR)/gds_pins.log $(KLAYOUT) -zz -rd in_gds=$(FINAL_DIR)/merged.gds -rd out_gds=$@ -r scripts/gds_pins.py
+	rm -f $(FINAL_DIR)/merged.gds
+	@cat $(FINAL_DIR)/gds_pins.log
+
+# Insertion delay and skew of clk at each corner in func and capture mode, on
+# the extracted routed layout; every corner and mode runs before it fails
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func capture
+CLOCK_MAX_INSERTION ?= 380
+CLOCK_MAX_SKEW ?= 60
+check_clock: $(ROUTE_DEF)
+	@mkdir -p $(FLOW_BUILD)/check_clock
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  CLOCK_DEF=$(ROUTE_DEF) CLOCK_SPEF=$(ROUTE_DIR)/$(TOP).spef CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	  CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	  CLOCK_REPORT=$(FLOW_BUILD)/check_clock/$$mode.$$corner.txt \
+	  $(RUN) clock_$$mode.$$corner $(FLOW_BUILD)/check_clock/$$mode.$$corner.log $(LAYPNR_RUN) scripts/check_clock.tcl > /dev/null || status=1; \
+	  cat $(FLOW_BUILD)/check_clock/$$mode.$$corner.txt 2>/dev/null || { echo "check_clock: FAIL ($$mode $$corner), no report"; status=1; }; \
+	done; done; exit $$status
+
+# SLVT share and hold-buffer area of the routed layout
+CELL_MAX_SLVT_PCT ?= 25
+CELL_MAX_HOLD_AREA_PCT ?= 7
+check_cells: $(ROUTE_DEF)
+	python3 scripts/check_cells.py --def $(ROUTE_DEF) $(addprefix --lef ,$(KIT_LEFS)) \
+		--hold-list $(CTS_DIR)/hold_cells.txt --hold-list $(ROUTE_DIR)/hold_cells.txt \
+		--max-slvt-pct $(CELL_MAX_SLVT_PCT) --max-hold-area-pct $(CELL_MAX_HOLD_AREA_PCT)
+
 # Early grid drop at an estimated power
 $(FLOW_BUILD)/early_ir/inputs.sha: $(PLACE_DEF) FORCE
 	$(call stamp,$@,$(PLACE_DEF) $(PDN_DIR)/sources.txt $(FLOW_SCRIPTS) flow/early_ir.tcl,$(TOOL_VERSIONS))
