@@ -1,4 +1,5 @@
-# Viola-HPR: make synth, equiv, floorplan, pdn, place, picture, early, early_ir, check_floorplan, clean
+# Viola-HPR: make synth, equiv, floorplan, pdn, place, cts, route, final, picture, early, early_ir,
+# check_floorplan, check_clock, check_cells, signoff, clean
 
 THREADS ?= 8
 DESIGN_JSON ?= design.json
@@ -19,13 +20,19 @@ PDN_DIR := $(FLOW_BUILD)/pdn
 PLACE_DIR := $(FLOW_BUILD)/place
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACE_DEF := $(PLACE_DIR)/place.def
+CTS_DIR := $(FLOW_BUILD)/cts
+ROUTE_DIR := $(FLOW_BUILD)/route
+FINAL_DIR := $(FLOW_BUILD)/final
+CTS_DEF := $(CTS_DIR)/cts.def
+ROUTE_DEF := $(ROUTE_DIR)/$(TOP).def
+GDS := $(FINAL_DIR)/$(TOP).gds
 PICTURE := $(FLOW_BUILD)/picture/$(TOP).png
 
 FLOW_SCRIPTS := flow/settings.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth floorplan pdn place picture early early_ir check_floorplan equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route final picture early early_ir check_floorplan check_clock check_cells equiv signoff clean FORCE
 all: place
 
 # Content stamps
@@ -42,21 +49,25 @@ endef
 
 include tools/flow.mk
 -include tools/sim.mk
+include tools/scan.mk
 include model/model.mk
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DIR)/scan.odb
 pdn: $(PDN_DIR)/pdn.odb
 place: $(PLACE_DEF)
+cts: $(CTS_DEF)
+route: $(ROUTE_DEF)
+final: $(GDS)
 early_ir: $(FLOW_BUILD)/early_ir/drop.txt
 equiv: $(FLOW_BUILD)/equiv/equiv.done
 
-# Picture of the placed block
-$(FLOW_BUILD)/picture/inputs.sha: $(PLACE_DEF) FORCE
-	$(call stamp,$@,$(PLACE_DEF) $(FLOW_SCRIPTS) flow/picture.tcl)
+# Picture of the routed block
+$(FLOW_BUILD)/picture/inputs.sha: $(ROUTE_DEF) FORCE
+	$(call stamp,$@,$(ROUTE_DEF) $(FLOW_SCRIPTS) flow/picture.tcl)
 
 $(PICTURE): $(FLOW_BUILD)/picture/inputs.sha
-	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(ROUTE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(RUN) picture $(FLOW_BUILD)/picture/picture.log openroad -exit -no_init flow/picture.tcl
 
 picture: $(PICTURE)
@@ -72,6 +83,23 @@ check_floorplan: $(PLACE_DEF)
 
 clean:
 	rm -rf $(FLOW_BUILD) build/signoff/$(TOP)-*.early
+
+# Sign-off from a clean build: the flow to GDS, the sign-off command on the
+# func and shift variants one after the other, then the project's own checks.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check_clock check_cells check_floorplan xcheck $(if $(shell grep -s '^check_chains:' Makefile tools/*.mk),check_chains)
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	@status=0; \
+	for variant in func shift; do \
+	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D variant=$$variant --out build/signoff/full_$$variant || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration: the bench and mutants, the flow at full size, equivalence,
 # early sign-off and the floorplan check; the last line counts passed and failed steps

@@ -93,12 +93,24 @@ if {$pair_gap < 0.75 * $pair_channel} {
     error "floorplan: the macro rows do not fit the core width"
 }
 
+# The pins of a macro flipped about x (S, FS) fall between the M4 tracks at a
+# row edge, and the router then finds no way into them. place_macro without
+# -exact moves the macro onto the tracks. Where that lifts it past the core
+# edge, it goes down by one track pitch instead.
 proc place_at {inst x y orient} {
-    global core_margin site_width
+    global core_margin core_height site_width pin_layer_horizontal
     set x [expr {$core_margin + $site_width * round(($x - $core_margin) / $site_width)}]
     set x [expr {0.001 * round(1000 * $x)}]
     set y [expr {0.001 * round(1000 * $y)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    set core_top [expr {round(1000 * ($core_margin + $core_height))}]
+    if {[[$inst getBBox] yMax] > $core_top} {
+        set pitch [lindex [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]] getGridPatternY 0] end]
+        lassign [$inst getLocation] placed_x placed_y
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list [expr {$placed_x / 1000.0}] [expr {($placed_y - $pitch) / 1000.0}]] \
+            -orientation $orient -exact
+    }
     $inst setPlacementStatus FIRM
 }
 

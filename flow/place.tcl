@@ -23,6 +23,9 @@ foreach port {test_mode scan_en} {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Scan chains, stitched by location
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 run_hook after_repair_design

@@ -51,6 +51,47 @@ proc read_views {corner} {
     }
 }
 
+# Several corners in one session, each library read for its own corner
+proc read_corner_views {corners} {
+    global tech_lef cell_lefs macro_lefs
+    define_corners {*}$corners
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Nets from a clock port through the buffers ahead of its first gate or mux
+proc clock_trunk_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets {*}[clock_trunk_nets [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+# Constraints of func and shift mode after the tree, at SS and FF. The shift
+# scenes come before the shift constraints, so that the port budgets find the
+# scan clocks' mean arrival at both corners.
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc -mode func constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    define_scene shift_SS -mode shift -liberty [corner_libs SS]
+    define_scene shift_FF -mode shift -liberty [corner_libs FF]
+    read_sdc -mode shift constraints/shift.sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 proc read_mode_constraints {mode} {
     read_sdc constraints/$mode.sdc
 }
@@ -113,6 +154,31 @@ proc bump_sites {die_width die_height} {
 set place_density 0.66
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree
+# SLVT buffers only: the fastest threshold keeps the insertion delay under
+# its cap, and without inverters an SRAM can join any net of its tree. The
+# slew aim at SS keeps clock pins under 60 ps at TT.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_max_slew 70
+set trunk_layers M6-M7
+# Each SRAM clock pin gets its own buffer on the register tree. A micron of
+# wire to reach the feed net counts as this many ps off the registers' median.
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_buffer_delay 45
+set sram_reach_cost 0.3
+set scan_trunk_buffer BUFx12f_ASAP7_75t_L
+# Hold repair may use the kit's delay cells, which the general list bars.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 5
+
+# Routing
+# Signals and clocks stay on M2 to M7, with M1 for pin access alone.
+set bottom_signal_layer M2
+set top_signal_layer M7
+set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # Early drop analysis
 # Inputs toggle in one cycle of six. A placed design has no clock tree yet, so

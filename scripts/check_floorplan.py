@@ -8,6 +8,8 @@ import re
 import sys
 import tomllib
 
+from check_chains import check_chains
+
 SIDE_OF_PORT = [
     (re.compile(r"^req\d_"), "west"),
     (re.compile(r"^rsp\d_"), "east"),
@@ -275,11 +277,12 @@ def main():
             f"{len(built)} points under the bumps, {len(given)} in {arguments.config}"
             + (f"; first missing {missing[0][0]} at ({missing[0][1]:.3f}, {missing[0][2]:.3f})" if missing else ""))
 
-    # Scan chains are stitched after a first placement; their map is checked here once it exists.
+    # Scan chains, from their map and the same DEF
     if arguments.chains:
-        verdict("chains", False, f"{arguments.chains}: the chain check is not written yet")
+        for name, passed, detail in check_chains(arguments.chains, arguments.def_path):
+            verdict(f"chains_{name}", passed, detail)
     else:
-        print("SKIP chains: no chain map given, the chains are not stitched yet")
+        print("SKIP chains: no chain map given")
 
     print(f"{len(failures)} failed" if failures else "floorplan targets met")
     return 1 if failures else 0

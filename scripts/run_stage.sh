@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs one flow stage: logs its output and records its wall time.
+# Runs one flow stage: logs its output and records its wall time and peak memory.
 # Usage: scripts/run_stage.sh STAGE LOG command...
 set -o pipefail
 stage=$1
@@ -7,10 +7,11 @@ log=$2
 shift 2
 mkdir -p "$(dirname "$log")"
 start=$(date +%s)
-"$@" > "$log" 2>&1
+/usr/bin/time -f '%M' -o "${log%.log}.memory" "$@" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-printf '%s %d s exit %d\n' "$stage" "$seconds" "$status" | tee "${log%.log}.time"
+peak=$(( $(tail -n 1 "${log%.log}.memory" 2>/dev/null || echo 0) / 1024 ))
+printf '%s %d s exit %d peak %d MB\n' "$stage" "$seconds" "$status" "$peak" | tee "${log%.log}.time"
 if [ $status -ne 0 ]; then
     tail -n 20 "$log"
 fi
