@@ -17,7 +17,7 @@ MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models
 SIM_SOURCES = --timescale 1ns/1ps -f rtl/files.f $(CELL_MODELS) $(MACRO_MODELS) -f tb/files.f
 
 # Every run of the bench, each with +test=NAME
-BENCH_RUNS = protocol random collide backpressure ahb reset_core reset_ahb reset_both workload latency shift
+BENCH_RUNS = protocol random collide backpressure ahb reset_core reset_ahb reset_both workload latency shift tree
 
 # A run passes when it exits 0 and its last line, Verilator's own
 # closing lines aside, is BENCH PASS.
