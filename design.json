@@ -94,7 +94,8 @@
    "+test=reset_both",
    "+test=workload",
    "+test=latency",
-   "+test=shift"
+   "+test=shift",
+   "+test=tree"
   ]
  },
  "spec": "doc/spec.rst",

@@ -139,6 +139,27 @@ package hpr_bench_pkg;
     endfunction
   endclass
 
+  // Cycles of the transfers at one port
+  class cycle_log;
+    longint items [$];
+
+    function void clear();
+      items.delete();
+    endfunction
+
+    function void push(longint cycle);
+      items.push_back(cycle);
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function longint at(int index);
+      return items[index];
+    endfunction
+  endclass
+
   // Outcomes that a request, applied in some history but not answered yet,
   // can still have. Histories that reach the same record after the same
   // requests are merged, and their outcome sets are joined.
@@ -197,9 +218,12 @@ package hpr_bench_pkg;
     int applied [SOURCES];
     outcome_set outcomes [int];
 
-    // The oldest request of a source leaves the queues
+    // The oldest request of a source leaves the queues. A history that never
+    // took it is left after a reply that fitted no order, which has been
+    // reported; it keeps its count at zero so that checking can go on.
     function void retire(int source);
-      applied[source]--;
+      if (applied[source] > 0)
+        applied[source]--;
     endfunction
 
     function host_candidate copy();
@@ -992,6 +1016,70 @@ package hpr_bench_pkg;
         bench_log::error($sformatf("bench: layout has %0d ranges, not 32", used_ranges));
       if (!tables.sorted())
         bench_log::error("bench: layout bases are not sorted");
+      tables.build_tree();
+    endfunction
+
+    // Steps of the full layout, kept for its mirror image
+    int step_count [256];
+    int step_stride [256];
+
+    // A count whose host index stays within 64 of the range's first host
+    static function int step(bench_random random);
+      int high;
+      high = random.range(0, 15);
+      return 4096 * high + random.range(0, 63);
+    endfunction
+
+    // Every range in use, with bases spread over all 64 bits. Range r holds
+    // the key one below base r + 1 as its last host: the step from one base
+    // to the next is one plus a count times the stride, with counts that keep
+    // both hosts of a range among the first 128. With mirror set, base r is
+    // the complement of the previous layout's base 256 - r, which keeps the
+    // steps (in reverse) and flips every bit of the root key.
+    function void build_full(bench_random random, bit mirror);
+      logic [63:0] bases [256];
+      logic [63:0] span;
+      int counts [256];
+      int strides [256];
+      logic [11:0] first;
+      if (mirror) begin
+        for (int r = 1; r < 255; r++) begin
+          counts[r] = step_count[255 - r];
+          strides[r] = step_stride[255 - r];
+        end
+        counts[0] = step(random);
+        strides[0] = random.range(0, 42);
+        bases[1] = ~tables.ranges[255].base;
+        bases[0] = bases[1] - 64'd1 - (64'(counts[0]) << strides[0]);
+        for (int r = 1; r < 255; r++)
+          bases[r + 1] = bases[r] + 64'd1 + (64'(counts[r]) << strides[r]);
+      end else begin
+        span = 0;
+        for (int r = 0; r < 255; r++) begin
+          counts[r] = step(random);
+          strides[r] = random.range(0, 42);
+          if (span + (64'(counts[r]) << strides[r]) > 64'h3FFF_FFFF_FFFF_FFFF)
+            strides[r] = 0;
+          span += 64'd1 + (64'(counts[r]) << strides[r]);
+        end
+        // Straddle 2^63, so that keys above it must compare as unsigned
+        bases[0] = 64'h8000_0000_0000_0000 - (span >> 1) - 64'(random.range(0, 1 << 20));
+        for (int r = 0; r < 255; r++)
+          bases[r + 1] = bases[r] + 64'd1 + (64'(counts[r]) << strides[r]);
+      end
+      counts[255] = random.range(0, 15);
+      strides[255] = random.range(0, 8);
+
+      tables.clear();
+      used_ranges = 0;
+      for (int r = 0; r < 256; r++) begin
+        first = 12'(random.range(0, 63));
+        add(bases[r], strides[r], counts[r] + 1, int'(first), 1, 29'(random.next32()));
+        step_count[r] = counts[r];
+        step_stride[r] = strides[r];
+      end
+      if (!tables.sorted())
+        bench_log::error("bench: full layout bases are not sorted");
       tables.build_tree();
     endfunction
 

@@ -141,11 +141,17 @@ module viola_hpr_tb;
   bit check_outputs;
   bit check_ahb_outputs;
   bit check_reply_hold;
+  // Ports are driven and judged only once a core reset has acted: before it
+  // the block may start from any register state.
+  bit ports_armed;
   longint cycle;
   longint hclk_cycle;
   longint taken_total;
   longint taken_port [4];
   longint held_port [4];
+  bit log_ports;
+  cycle_log accept_log [4];
+  cycle_log reply_log [4];
   bit last_rsp_valid [4];
   bit last_rsp_taken [4];
   logic [255:0] last_rsp_data [4];
@@ -192,6 +198,11 @@ module viola_hpr_tb;
   // happens at the next rising edge.
   always @(negedge clk) begin : port_cycle
     for (int p = 0; p < 4; p++) begin
+      if (!ports_armed) begin
+        req_valid[p] = 1'b0;
+        rsp_ready[p] = 1'b0;
+        continue;
+      end
       // Requests
       if (drivers[p].taken) begin
         drivers[p].valid = 0;
@@ -213,6 +224,8 @@ module viola_hpr_tb;
       if (drivers[p].valid && req_ready[p] === 1'b1) begin
         drivers[p].taken = 1;
         void'(scoreboard.accept(p, drivers[p].current, cycle + 1));
+        if (log_ports)
+          accept_log[p].push(cycle + 1);
         taken_total++;
         taken_port[p]++;
       end
@@ -226,6 +239,8 @@ module viola_hpr_tb;
         if ($isunknown(rsp_data[p]))
           bench_log::error($sformatf("reply port %0d offers unknown bits: %h", p, rsp_data[p]));
         scoreboard.reply(p, rsp_data[p], cycle + 1, measure_latency);
+        if (log_ports)
+          reply_log[p].push(cycle + 1);
       end
       last_rsp_valid[p] = rsp_valid[p] === 1'b1;
       last_rsp_taken[p] = rsp_valid[p] === 1'b1 && rsp_ready[p];
@@ -731,6 +746,7 @@ module viola_hpr_tb;
       begin
         #(core_end - $realtime);
         rst_n = 1'b1;
+        ports_armed = 1;
         scoreboard.core_reset();
       end
       begin
@@ -786,6 +802,8 @@ module viola_hpr_tb;
     for (int p = 0; p < 4; p++) begin
       drivers[p] = new();
       ready_patterns[p] = new();
+      accept_log[p] = new();
+      reply_log[p] = new();
       auto_traffic[p] = 0;
       offer_percent[p] = 100;
       taken_port[p] = 0;
@@ -797,10 +815,12 @@ module viola_hpr_tb;
       req_data[p] = '0;
     end
     rsp_ready = 4'b0000;
+    ports_armed = 0;
     cycle = 0;
     hclk_cycle = 0;
     taken_total = 0;
     measure_latency = 0;
+    log_ports = 0;
     check_outputs = 0;
     check_ahb_outputs = 0;
     check_reply_hold = 0;
@@ -836,6 +856,7 @@ module viola_hpr_tb;
       "workload": run_workload();
       "latency": run_latency();
       "shift": run_shift();
+      "tree": run_tree();
       "xcheck": run_xcheck();
       default: bench_log::error($sformatf("unknown run %s", test_name));
     endcase

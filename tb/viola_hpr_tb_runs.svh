@@ -281,6 +281,7 @@
     check_host(host);
 
     unexpected_sequences();
+    software_write_race();
     expect_all_rows();
     check_counters("after the protocol cases");
   endtask
@@ -376,6 +377,41 @@
     drain();
     for (int h = 410; h <= 414; h++)
       check_host(h);
+  endtask
+
+  // Read, modify and write by software around a peer's update: the write
+  // replaces the whole record and undoes the update, as specified
+  task automatic software_write_race();
+    host_record_t record;
+    host_record_t seen;
+    realtime span;
+    int host;
+
+    // Incomplete set by software over a reachable entry
+    host = 415;
+    record = random_record(test_random);
+    record.nbr = NBR_NONE;
+    write_host(host, record);
+    host_read(host, seen, span);
+    push_step(0, host, record, OP_ARP_REQUEST, XID_RANDOM, 12'h0);
+    drain();
+    seen.nbr = NBR_INCOMPLETE;
+    write_host(host, seen);
+    check_host(host);
+
+    // A lease granted between the read and the write is lost, and the next
+    // tick retransmits the DHCP request
+    host = 416;
+    record = random_record(test_random);
+    record.dhcp = DHCP_REQUESTING;
+    write_host(host, record);
+    host_read(host, seen, span);
+    push_step(1, host, record, OP_DHCP_ACK, XID_MATCH, 12'h080);
+    drain();
+    write_host(host, seen);
+    push_step(1, host, seen, OP_LEASE_TICK, XID_RANDOM, 12'h0);
+    drain();
+    check_host(host);
   endtask
 
   // Run random: mixed traffic on all ports with random reply stalls
@@ -575,6 +611,262 @@
     end
     check_hosts(hosts);
     check_counters("after the collisions");
+
+    // Exact costs on every bank
+    hosts.delete();
+    host_range(hosts, 64, 16);
+    write_hosts(hosts);
+    for (int bank = 0; bank < 16; bank++)
+      bank_costs(bank);
+  endtask
+
+  // Exact cost of bank conflicts and eviction blocks
+
+  task automatic clear_counters();
+    write_control(0, 31, 1);
+    scoreboard.counters.clear();
+  endtask
+
+  task automatic start_log();
+    for (int p = 0; p < 4; p++) begin
+      accept_log[p].clear();
+      reply_log[p].clear();
+    end
+    log_ports = 1;
+  endtask
+
+  function automatic string log_text(cycle_log log);
+    string text;
+    text = "";
+    for (int i = 0; i < log.size(); i++)
+      text = {text, $sformatf(" %0d", log.at(i) - log.at(0))};
+    return text;
+  endfunction
+
+  // While nothing holds the lane, a reply leaves a fixed number of cycles
+  // after its grant, so the replies of a port show the grant cycles.
+  task automatic expect_grants(string what, int bank, int port, int grants [$]);
+    bit wrong;
+    string expected;
+    wrong = reply_log[port].size() != grants.size();
+    expected = "";
+    foreach (grants[i]) begin
+      expected = {expected, $sformatf(" %0d", grants[i] - grants[0])};
+      if (i < reply_log[port].size() && reply_log[port].at(i) - reply_log[port].at(0) != grants[i] - grants[0])
+        wrong = 1;
+    end
+    if (wrong)
+      bench_log::error($sformatf("%s on bank %0d: replies of port %0d at cycles%s, expected%s", what, bank, port,
+                                 log_text(reply_log[port]), expected));
+  endtask
+
+  task automatic expect_full_rate(string what, int bank, int port);
+    for (int i = 1; i < accept_log[port].size(); i++)
+      if (accept_log[port].at(i) != accept_log[port].at(i - 1) + 1) begin
+        bench_log::error($sformatf("%s on bank %0d: port %0d took its requests at cycles%s, not one a cycle", what,
+                                   bank, port, log_text(accept_log[port])));
+        return;
+      end
+  endtask
+
+  task automatic expect_conflicts(string what, int bank, int expected);
+    logic [31:0] value;
+    reg_read_ok(REG_CONFLICT_COUNT, value);
+    if (value !== 32'(expected))
+      bench_log::error($sformatf("%s on bank %0d: CONFLICT_COUNT is %0d, expected %0d", what, bank, value, expected));
+  endtask
+
+  // Hosts in lane order from one port, all offered from one cycle on
+  task automatic offer_hosts(int port, int list [$], longint start);
+    foreach (list[i])
+      drivers[port].push(generator.make(list[i], OP_ECHO_REQUEST), start);
+  endtask
+
+  // Cycle numbers count at bank arbitration from the first grant. A request
+  // granted in cycle g is in the select stage in g+3 and in the update stage
+  // in g+4, and its result enters the write buffer at the end of g+4.
+  task automatic bank_costs(int bank);
+    int lane;
+    int port;
+    int other;
+    int host_a;
+    int host_b;
+    int host_f;
+    int spare [2];
+    int list [$];
+    int grants [$];
+
+    lane = bank % 2;
+    port = 2 * lane;
+    other = 2 * (1 - lane);
+    host_a = 16 + bank;
+    host_b = 32 + bank;
+    host_f = 48 + bank;
+    spare = '{64 + (bank + 1) % 16, 64 + (bank + 2) % 16};
+
+    // Same-host burst: only the first access reads the macro and the buffer
+    // merges every result, so the bank is never blocked.
+    list.delete();
+    repeat (16) list.push_back(host_a);
+    clear_counters();
+    start_log();
+    offer_hosts(port, list, cycle + 4);
+    drain();
+    log_ports = 0;
+    grants.delete();
+    for (int g = 0; g < 16; g++)
+      grants.push_back(g);
+    expect_full_rate("same-host burst", bank, port);
+    expect_grants("same-host burst", bank, port, grants);
+    expect_conflicts("same-host burst", bank, 0);
+
+    // A, two other banks, then B four times. A's result enters the buffer at
+    // the end of 4. B in 3 reads the macro in 4, B in 4 skips its read (B was
+    // granted in 3), so the buffer writes A in 5 and is clean in 6, when B of
+    // cycle 3 reaches select. Nothing is blocked.
+    list = '{host_a, spare[0], spare[1], host_b, host_b, host_b, host_b};
+    clear_counters();
+    start_log();
+    offer_hosts(port, list, cycle + 4);
+    drain();
+    log_ports = 0;
+    grants = '{0, 1, 2, 3, 4, 5, 6};
+    expect_full_rate("read skipped on a grant one cycle back", bank, port);
+    expect_grants("read skipped on a grant one cycle back", bank, port, grants);
+    expect_conflicts("read skipped on a grant one cycle back", bank, 0);
+
+    // A, B, two other banks, A. In 4 B is in select and A in update, so the
+    // buffer must evict A in 5 to take B: no grant in 4, and A goes in 5.
+    list = '{host_a, host_b, spare[0], spare[1], host_a};
+    clear_counters();
+    start_log();
+    offer_hosts(port, list, cycle + 4);
+    drain();
+    log_ports = 0;
+    grants = '{0, 1, 2, 3, 5};
+    expect_grants("eviction block", bank, port, grants);
+    expect_conflicts("eviction block", bank, 1);
+
+    // A and B in turn: 0 to 3 go. In 4 and 5 select and update hold two
+    // hosts, and in 6 select holds B of 3 while the buffer is dirty with A of
+    // 2. Select is empty in 7 to 9, which go. In 10 the buffer is still dirty
+    // with B of 3, since A of 7 and B of 8 read the macro in 8 and 9, and 11
+    // and 12 are blocked like 4 and 5: three grants in every six cycles.
+    list.delete();
+    repeat (8) begin
+      list.push_back(host_a);
+      list.push_back(host_b);
+    end
+    clear_counters();
+    start_log();
+    offer_hosts(port, list, cycle + 4);
+    drain();
+    log_ports = 0;
+    grants = '{0, 1, 2, 3, 7, 8, 9, 13, 14, 15, 19, 20, 21, 25, 26, 27};
+    expect_grants("two hosts in turn", bank, port, grants);
+    expect_conflicts("two hosts in turn", bank, 12);
+
+    // A burst with a foreign host from the other lane. A first visit leaves
+    // the other lane as the last winner of a contention, whichever lane won
+    // before. Then a burst of 40 with F offered 8 and 24 cycles after it.
+    list.delete();
+    repeat (8) list.push_back(host_a);
+    offer_hosts(port, list, cycle + 4);
+    drivers[other].push(generator.make(host_f, OP_ECHO_REQUEST), cycle + 7);
+    drain();
+
+    // F meets the burst in 8: the burst's lane wins 8, F wins 9. In 12
+    // select holds F and update A, in 13 select A and update F, and in 14
+    // the buffer is dirty with F (its result evicted A at the end of 13)
+    // while select holds A: three blocked cycles. Each visit costs the burst
+    // four cycles and F one, so CONFLICT_COUNT is 10.
+    list.delete();
+    repeat (40) list.push_back(host_a);
+    clear_counters();
+    start_log();
+    offer_hosts(port, list, cycle + 4);
+    drivers[other].push(generator.make(host_f, OP_ECHO_REQUEST), cycle + 12);
+    drivers[other].push(generator.make(host_f, OP_ECHO_REQUEST), cycle + 28);
+    drain();
+    log_ports = 0;
+    grants.delete();
+    for (int g = 0; g < 48; g++)
+      if (!(g inside {9, 12, 13, 14, 25, 28, 29, 30}))
+        grants.push_back(g);
+    expect_grants("burst with two foreign visits", bank, port, grants);
+    grants = '{9, 25};
+    expect_grants("foreign visits to a burst", bank, other, grants);
+    expect_conflicts("burst with two foreign visits", bank, 10);
+    check_counters("after exact bank costs");
+  endtask
+
+  // Run tree: the whole tree and every range loaded with full-width keys
+
+  // Each tree key and the key one below it, on both lanes. The key hits the
+  // first host of the node's range and the key below it the last host of the
+  // range before, so a walk that turns the wrong way at any level misses.
+  task automatic send_tree_keys();
+    logic [63:0] key;
+    int heap;
+    int count;
+    count = 0;
+    for (int level = 0; level < 8; level++)
+      for (int node = 0; node < (1 << level); node++) begin
+        heap = hpr_tables::heap_index(level, node);
+        key = scoreboard.tables.tree_key[heap];
+        for (int below = 0; below < 2; below++) begin
+          for (int lane = 0; lane < 2; lane++)
+            drivers[2 * lane + count % 2].push(make_request(OP_ECHO_REQUEST, key - 64'(below),
+                                                            test_random.next32(), 12'(heap)));
+          count++;
+        end
+      end
+  endtask
+
+  task automatic load_all_tables();
+    for (int node = 0; node < 31; node++)
+      load_key(TGT_TREE_KEY, node);
+    for (int level = 5; level < 8; level++)
+      for (int node = 0; node < (1 << level); node++)
+        load_key(4'(level - 4), node);
+    for (int r = 0; r < 256; r++)
+      load_range(r);
+  endtask
+
+  task automatic run_tree();
+    int hosts [$];
+    logic [63:0] seen_one [31];
+    logic [63:0] seen_zero [31];
+    int both;
+
+    bring_up();
+    host_range(hosts, 0, 128);
+    write_hosts(hosts);
+    seen_one = '{default: '0};
+    seen_zero = '{default: '0};
+
+    // Two random layouts, each followed by its mirror image
+    for (int pass = 0; pass < 4; pass++) begin
+      set_stop(1);
+      wait_idle();
+      layout.build_full(test_random, pass % 2 == 1);
+      load_all_tables();
+      set_stop(0);
+      for (int node = 0; node < 31; node++) begin
+        seen_one[node] |= scoreboard.tables.tree_key[node];
+        seen_zero[node] |= ~scoreboard.tables.tree_key[node];
+      end
+      send_tree_keys();
+      drain();
+    end
+    both = 0;
+    for (int node = 0; node < 31; node++)
+      both += $countones(seen_one[node] & seen_zero[node]);
+    $display("tree: %0d of 1984 bits of the 31 flop keys held both values", both);
+    if (scoreboard.counters.misses != 0)
+      bench_log::error($sformatf("bench: %0d tree keys missed in the model", scoreboard.counters.misses));
+    check_hosts(hosts);
+    check_counters("after the tree keys");
   endtask
 
   // Run backpressure: reply ports held low, alone and together, with bank conflicts
@@ -945,6 +1237,18 @@
     drain();
     check_host(hot);
 
+    // Software reads against lane updates of one host every 8 cycles. The
+    // reads land at every distance from the next update, so that some update
+    // is granted four cycles after a read with no other grant of the host
+    // between, and must read the macro.
+    hot = 11;
+    for (int i = 0; i < 300; i++)
+      drivers[1].push(generator.make(hot, OP_ECHO_REQUEST), cycle + 20 + 8 * i);
+    for (int i = 0; i < 32; i++)
+      check_host(hot);
+    drain();
+    check_host(hot);
+
     // A record replaced during traffic: replies see the old or the new one, whole
     hot = 42;
     old_record = random_record(test_random);
@@ -1091,6 +1395,7 @@
 
   task automatic run_reset_core();
     int hosts [$];
+    int quiet [$];
     int probe;
 
     bring_up();
@@ -1131,6 +1436,33 @@
       set_now(32'h3000_0000 + 32'(round));
       stage_write(staged_value, 4);
     end
+
+    // A reset with a host in every bank's write buffer, then software reads
+    // every host before any new request. The buffers' leftovers must not
+    // reach a record: hosts with traffic read a record they had, and hosts
+    // without traffic read exactly what software wrote.
+    host_range(quiet, 48, 32);
+    write_hosts(quiet);
+    all_ready();
+    start_traffic(100);
+    wait_clk(test_random.range(200, 300));
+    @(negedge clk);
+    #(period_ns * test_random.range(10, 90) / 100.0);
+    check_reply_hold = 0;
+    rst_n = 1'b0;
+    stop_traffic();
+    drop_offers();
+    #(CORE_RESET_CYCLES * period_ns);
+    rst_n = 1'b1;
+    scoreboard.core_reset();
+    wait_clk(6);
+    wait_hclk(6);
+    check_reply_hold = 1;
+    check_hosts(hosts);
+    check_hosts(quiet);
+    write_control(0, 31);
+    set_mac_base(48'h0246_8ACE_0000);
+    set_now(32'h3000_0100);
 
     // Tables survived: read them back and use them
     set_stop(1);
@@ -1467,6 +1799,22 @@
 
   // Run shift: scan shift with random data, then back to functional mode
 
+  // One pulse of one scan clock, with every other clock stopped
+  task automatic scan_pulse(int phase);
+    scan_clk[phase] = 1'b1;
+    #(5.0);
+    scan_clk[phase] = 1'b0;
+    #(5.0);
+  endtask
+
+  // Group 0 holds the request slices, group 3 the reply slices, and the
+  // hclk flops take scan_clk3
+  task automatic expect_shift_ports(string when, logic [3:0] ready, logic [3:0] valid, logic hready);
+    if (req_ready !== ready || rsp_valid !== valid || ahb_hreadyout !== hready || (hready && ahb_hresp !== 1'b0))
+      bench_log::error($sformatf("shift mode %s: req_ready %b rsp_valid %b hreadyout %b hresp %b, expected %b %b %b 0",
+                                 when, req_ready, rsp_valid, ahb_hreadyout, ahb_hresp, ready, valid, hready));
+  endtask
+
   // One scan clock, 10 ns, rising 2.5 ns after the previous phase. Its
   // eight chain inputs change on its falling edge.
   task automatic scan_phase(int phase, int cycles);
@@ -1478,6 +1826,182 @@
       scan_in[8 * phase +: 8] = 8'(test_random.next32());
       #(5.0);
     end
+  endtask
+
+  // The test controller stops the clocks while test_mode and scan_en change.
+  // Both clocks are low within one hclk period of the stop.
+  task automatic stop_clocks();
+    clk_run = 0;
+    hclk_run = 0;
+    #(hclk_period_ns + 1.0);
+  endtask
+
+  task automatic start_clocks();
+    clk_run = 1;
+    hclk_run = 1;
+  endtask
+
+  task automatic set_test_mode(bit capture);
+    stop_clocks();
+    test_mode = capture;
+    #(1.0);
+    start_clocks();
+    wait_clk(4);
+    wait_hclk(4);
+  endtask
+
+  // The requesters are reset with the core and drop what they offer
+  task automatic drop_offers();
+    for (int p = 0; p < 4; p++) begin
+      drivers[p].flush();
+      drivers[p].valid = 0;
+      drivers[p].taken = 0;
+    end
+  endtask
+
+  task automatic restore_config(logic [31:0] now_value);
+    control_value = '0;
+    write_control(0, 31);
+    set_mac_base(48'h0AAA_5555_0000);
+    set_now(now_value);
+  endtask
+
+  // Capture mode: rst_n and hresetn act directly as synchronous resets
+
+  task automatic capture_host_reset(int host);
+    check_host(host);
+    reg_expect(REG_COMMAND, command_word(TGT_HOST, 0, host), "COMMAND after a host read in capture mode");
+    @(negedge hclk);
+    #(hclk_period_ns * test_random.range(10, 90) / 100.0);
+    hresetn = 1'b0;
+    for (int n = 0; n < HOST_RESET_CYCLES; n++) begin
+      @(negedge hclk);
+      if (n >= 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        bench_log::error($sformatf("hreadyout %b hresp %b %0d hclk cycles into hresetn in capture mode",
+                                   ahb_hreadyout, ahb_hresp, n + 1));
+    end
+    hresetn = 1'b1;
+    wait_hclk(2);
+    reg_expect(REG_COMMAND, 32'd0, "COMMAND after hresetn in capture mode");
+    reg_expect(REG_ID, ID_VALUE, "ID after hresetn in capture mode");
+    reg_expect(REG_CONTROL, control_value, "CONTROL after hresetn alone in capture mode");
+  endtask
+
+  // rst_n low for the minimum length in mid-traffic, with replies held on two ports
+  task automatic capture_core_reset(int hosts [$]);
+    longint fall_cycle;
+    generator.use_hosts(hosts);
+    ready_patterns[1].set(READY_NEVER);
+    ready_patterns[3].set(READY_NEVER);
+    start_traffic(100);
+    wait_clk(120);
+    if (rsp_valid[1] !== 1'b1 || rsp_valid[3] !== 1'b1)
+      bench_log::error($sformatf("rsp_valid %b with reply ports 1 and 3 held in capture mode", rsp_valid));
+    check_reply_hold = 0;
+    @(negedge clk);
+    #(period_ns * test_random.range(10, 40) / 100.0);
+    rst_n = 1'b0;
+    fall_cycle = cycle;
+    stop_traffic();
+    drop_offers();
+    for (int n = 0; n < CORE_RESET_CYCLES; n++) begin
+      @(negedge clk);
+      if (cycle - fall_cycle >= 2 && (req_ready !== 4'b0000 || rsp_valid !== 4'b0000))
+        bench_log::error($sformatf("%0d cycles into rst_n in capture mode: req_ready %b rsp_valid %b, expected low",
+                                   cycle - fall_cycle, req_ready, rsp_valid));
+    end
+    rst_n = 1'b1;
+    scoreboard.core_reset();
+    all_ready();
+    wait_clk(6);
+    if (req_ready !== 4'b1111 || rsp_valid !== 4'b0000)
+      bench_log::error($sformatf("6 cycles after rst_n rose in capture mode: req_ready %b rsp_valid %b", req_ready,
+                                 rsp_valid));
+    check_reply_hold = 1;
+    wait_hclk(6);
+    reg_expect(REG_CONTROL, 32'd0, "CONTROL after rst_n in capture mode");
+    reg_expect(REG_MAC_BASE_HI, 32'd0, "MAC_BASE_HI after rst_n in capture mode");
+    restore_config(32'h5100_0000);
+    start_traffic(100);
+    wait_clk(200);
+    drain();
+    check_hosts(hosts);
+  endtask
+
+  // A same-host burst in each lane, and rst_n at a chosen edge. A request
+  // transferred at edge t is granted at t+17 and its result enters the
+  // write buffer at edge t+21. With rst_n low from just after edge t+21 of
+  // request m, the reset acts at edge t+22: results of requests up to m are
+  // registered and that of m+1 is not. A buffer that writes in every cycle
+  // without a read has written request m-1's result and may have written
+  // m's; one that waits while results merge has written none of the burst.
+  // The record after the reset carries m-1, m or no updates of the burst,
+  // never the result of request m+1, which was computed in the reset cycle.
+  // The read is the bank's first access after the reset, while its clean
+  // buffer still holds the host with that leftover result.
+  task automatic capture_reset_burst(int bank_low, int bank_high);
+    int burst_hosts [2];
+    host_record_t written [2];
+    host_record_t seen;
+    realtime span;
+    int m;
+    logic [9:0] updates;
+
+    m = 20;
+    burst_hosts = '{80 + bank_low, 80 + bank_high};
+    for (int lane = 0; lane < 2; lane++) begin
+      written[lane] = random_record(test_random);
+      write_host(burst_hosts[lane], written[lane]);
+    end
+    start_log();
+    for (int lane = 0; lane < 2; lane++)
+      for (int i = 0; i < 40; i++)
+        drivers[2 * lane].push(make_request(OP_ECHO_REQUEST, layout.key_of(burst_hosts[lane]),
+                                            test_random.next32(), 12'(i)), cycle + 4);
+    while (accept_log[0].size() < m || accept_log[2].size() < m)
+      @(negedge clk);
+    if (accept_log[0].at(m - 1) != accept_log[0].at(0) + m - 1 || accept_log[2].at(m - 1) != accept_log[0].at(m - 1))
+      bench_log::error("bench: the two bursts were not taken together at full rate");
+    while (cycle < accept_log[0].at(m - 1) + 21)
+      @(negedge clk);
+    log_ports = 0;
+    check_reply_hold = 0;
+    rst_n = 1'b0;
+    drop_offers();
+    wait_clk(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    scoreboard.core_reset();
+    wait_clk(6);
+    wait_hclk(6);
+    check_reply_hold = 1;
+    restore_config(32'h5200_0000);
+    for (int lane = 0; lane < 2; lane++) begin
+      host_read(burst_hosts[lane], seen, span);
+      updates = seen.seq - written[lane].seq;
+      if ((updates != 10'd0 && updates != 10'(m - 1) && updates != 10'(m)) ||
+          {seen.gw_mac, seen.lease, seen.xid, seen.enabled, seen.dhcp, seen.nbr} !==
+          {written[lane].gw_mac, written[lane].lease, written[lane].xid, written[lane].enabled, written[lane].dhcp,
+           written[lane].nbr})
+        bench_log::error($sformatf("host %0d (bank %0d) after a reset in its burst carries %0d updates, expected 0, %0d or %0d: %s",
+                                   burst_hosts[lane], burst_hosts[lane] % 16, updates, m - 1, m, describe_record(seen)));
+    end
+  endtask
+
+  task automatic run_capture();
+    int hosts [$];
+    set_test_mode(1);
+    host_range(hosts, 0, 16);
+    generator.use_hosts(hosts);
+    for (int i = 0; i < 32; i++)
+      drivers[i % 4].push(generator.next());
+    drain();
+    capture_host_reset(3);
+    capture_core_reset(hosts);
+    for (int bank = 0; bank < 8; bank++)
+      capture_reset_burst(bank, bank + 8);
+    drain();
+    check_hosts(hosts);
+    set_test_mode(0);
   endtask
 
   task automatic run_shift();
@@ -1493,17 +2017,46 @@
     for (int i = 0; i < 32; i++)
       drivers[i % 4].push(generator.next());
     drain();
+    run_capture();
 
-    // The test controller stops the clocks while scan_en changes
+    // A reply held on port 0 and a host read waiting for the core
+    ready_patterns[0].set(READY_NEVER);
+    drivers[0].push(generator.make(hosts[0], OP_ECHO_REQUEST));
+    wait_clk(40);
+    fork
+      begin
+        bit error;
+        realtime span;
+        command(TGT_HOST, 0, hosts[1], error, span);
+      end
+    join_none
+    @(negedge hclk);
+    while (ahb_hreadyout !== 1'b0)
+      @(negedge hclk);
+
+    // Shift mode with both resets low, which act directly in test mode: each
+    // scan clock must reset only the flops of its own groups
     check_outputs = 0;
     check_ahb_outputs = 0;
     check_reply_hold = 0;
-    clk_run = 0;
-    hclk_run = 0;
-    #(5.0);
+    stop_clocks();
     test_mode = 1'b1;
     #(2.0);
     scan_en = 1'b1;
+    #(2.0);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(2.0);
+    expect_shift_ports("before any scan clock", 4'b1111, 4'b0001, 1'b0);
+    scan_pulse(0);
+    expect_shift_ports("after scan_clk0", 4'b0000, 4'b0001, 1'b0);
+    scan_pulse(1);
+    scan_pulse(2);
+    expect_shift_ports("after scan_clk1 and scan_clk2", 4'b0000, 4'b0001, 1'b0);
+    scan_pulse(3);
+    expect_shift_ports("after scan_clk3", 4'b0000, 4'b0000, 1'b1);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
     #(2.0);
     shift_cycles = 300;
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
@@ -1525,6 +2078,7 @@
     #(2.0);
 
     // Functional mode again: reset with the clocks running, then load and check
+    all_ready();
     rst_n = 1'b0;
     hresetn = 1'b0;
     clk_run = 1;
@@ -1592,6 +2146,7 @@
       wait_clk(100);
       return;
     end
+    ports_armed = 1;
     scoreboard.core_reset();
     check_reply_hold = 1;
     write_control(1, 31);
