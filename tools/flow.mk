@@ -91,17 +91,21 @@ $(GDS): $(FINAL_DIR)/inputs.sha
 	@cat $(FINAL_DIR)/gds_pins.log
 
 # Insertion delay and skew of clk at each corner in func and capture mode, on
-# the extracted routed layout; every corner and mode runs before it fails
+# the extracted routed layout, and the clock-path slew in every mode where the
+# constraints limit it; every corner and mode runs before it fails
 CLOCK_CORNERS := SS TT FF
-CLOCK_MODES := func capture
+CLOCK_MODES := func capture shift
 CLOCK_MAX_INSERTION ?= 380
 CLOCK_MAX_SKEW ?= 60
+# Files searched for a clock-path slew limit; empty means constraints/*.sdc
+CLOCK_SLEW_FILES ?=
 check_clock: $(ROUTE_DEF)
 	@mkdir -p $(FLOW_BUILD)/check_clock
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 	  CLOCK_DEF=$(ROUTE_DEF) CLOCK_SPEF=$(ROUTE_DIR)/$(TOP).spef CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
-	  CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	  CLOCK_SLEW_ONLY=$$([ $$mode = shift ] && echo 1 || echo 0) \
+	  CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_SLEW_FILES="$(CLOCK_SLEW_FILES)" \
 	  CLOCK_REPORT=$(FLOW_BUILD)/check_clock/$$mode.$$corner.txt \
 	  $(RUN) clock_$$mode.$$corner $(FLOW_BUILD)/check_clock/$$mode.$$corner.log $(LAYPNR_RUN) scripts/check_clock.tcl > /dev/null || status=1; \
 	  cat $(FLOW_BUILD)/check_clock/$$mode.$$corner.txt 2>/dev/null || { echo "check_clock: FAIL ($$mode $$corner), no report"; status=1; }; \
