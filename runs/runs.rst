@@ -4,7 +4,8 @@ Run table
 
 One row per run that reached a stage and decided something. Slack figures are
 at the slow corner (SS, 0.63 V, 100 C) in func mode. Hold is not judged before
-the clock tree. Area is cells plus macros.
+the clock tree, and after it the column gives the worst hold slack in ps over
+all modes and corners. Area is cells plus macros.
 
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================
 run          commit     stage         WNS (ps)  TNS (ns)  hold   overflow   DRC    area (um2)  record
@@ -12,4 +13,5 @@ run          commit     stage         WNS (ps)  TNS (ns)  hold   overflow   DRC 
 sizing       d8b0141    synthesis     n/a       n/a       n/a    n/a        n/a    42,805      2026-12-25-sizing.rst
 place-01     7512629    placement     -90.4     -38.0     n/a    0          n/a    42,805      2026-12-25-place-01.rst
 place-02     d7d454c    placement     +16.5     0         n/a    0          n/a    41,877      2026-12-25-place-02.rst
+route-01     c2b1690    sign-off      +3.8      0         +8.3   0          0      46,686      2026-12-25-route-01.rst
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================

@@ -21,6 +21,8 @@ set clock_name [setting CLOCK_NAME clk]
 set max_insertion [setting CLOCK_MAX_INSERTION 380]
 set max_skew [setting CLOCK_MAX_SKEW 60]
 set report [setting CLOCK_REPORT ""]
+# In shift mode clk does not exist, and only the clock-path slew is checked.
+set slew_only [setting CLOCK_SLEW_ONLY 0]
 set tag "$mode $corner"
 
 foreach file [list $layout constraints/$mode.sdc] {
@@ -53,63 +55,63 @@ proc note {line} {
     puts "check_clock: $line"
 }
 
-# Clock pins of registers and macros
-# Clock gates are nodes of the tree, not sinks.
-set sinks {}
-set clock [get_clocks -quiet $clock_name]
-if {[llength $clock]} {
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
-            lappend sinks $pin
+if {!$slew_only} {
+    # Clock pins of registers and macros
+    # Clock gates are nodes of the tree, not sinks.
+    set sinks {}
+    set clock [get_clocks -quiet $clock_name]
+    if {[llength $clock]} {
+        foreach pin [all_registers -clock_pins -clock $clock] {
+            if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
+                lappend sinks $pin
+            }
         }
     }
-}
-if {![llength $sinks]} {
-    note "FAIL ($tag): no register of $clock_name"
-    close $channel
-    exit 1
-}
-
-set arrivals {}
-set unclocked 0
-foreach pin $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || abs($arrival) > 1e9} {
-        incr unclocked
-        continue
+    if {![llength $sinks]} {
+        note "FAIL ($tag): no register of $clock_name"
+        close $channel
+        exit 1
     }
-    lappend arrivals [list $arrival [get_full_name $pin]]
-}
-set arrivals [lsort -real -index 0 $arrivals]
-lassign [lindex $arrivals 0] earliest earliest_pin
-lassign [lindex $arrivals end] latest latest_pin
-set sum 0.0
-set macros 0
-set macro_latest 0.0
-foreach entry $arrivals {
-    set sum [expr {$sum + [lindex $entry 0]}]
-}
-set mean [expr {$sum / [llength $arrivals]}]
-set skew [expr {$latest - $earliest}]
-note [format "%s %s, %s parasitics: %d clock pins, insertion %.1f ps (mean %.1f), earliest %.1f, skew %.1f ps" \
-    $clock_name $tag $source [llength $arrivals] $latest $mean $earliest $skew]
-note "  latest   $latest_pin"
-note "  earliest $earliest_pin"
-if {$unclocked} {
-    lappend failures "$unclocked clock pins get no arrival of $clock_name"
-}
-if {$latest > $max_insertion} {
-    lappend failures [format "insertion %.1f ps over %s ps" $latest $max_insertion]
-}
-if {$skew > $max_skew} {
-    lappend failures [format "skew %.1f ps over %s ps" $skew $max_skew]
+
+    set arrivals {}
+    set unclocked 0
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e9} {
+            incr unclocked
+            continue
+        }
+        lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] earliest earliest_pin
+    lassign [lindex $arrivals end] latest latest_pin
+    set sum 0.0
+    foreach entry $arrivals {
+        set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set skew [expr {$latest - $earliest}]
+    note [format "%s %s, %s parasitics: %d clock pins, insertion %.1f ps (mean %.1f), earliest %.1f, skew %.1f ps" \
+        $clock_name $tag $source [llength $arrivals] $latest $mean $earliest $skew]
+    note "  latest   $latest_pin"
+    note "  earliest $earliest_pin"
+    if {$unclocked} {
+        lappend failures "$unclocked clock pins get no arrival of $clock_name"
+    }
+    if {$latest > $max_insertion} {
+        lappend failures [format "insertion %.1f ps over %s ps" $latest $max_insertion]
+    }
+    if {$skew > $max_skew} {
+        lappend failures [format "skew %.1f ps over %s ps" $skew $max_skew]
+    }
 }
 
 # Clock-path slew
 # Only where a constraint file limits the slew on clock paths, at every pin of
 # every clock's tree: buffers, gates, muxes and clock pins.
 set slew_limit ""
-foreach file [glob -nocomplain constraints/*.sdc] {
+foreach file [setting CLOCK_SLEW_FILES [glob -nocomplain constraints/*.sdc]] {
     set text [read [set sdc [open $file]]]
     close $sdc
     foreach line [split $text \n] {
@@ -120,13 +122,18 @@ foreach file [glob -nocomplain constraints/*.sdc] {
         }
     }
 }
-if {$slew_limit ne ""} {
+if {$slew_limit eq ""} {
+    note "no clock-path slew limit in the constraints ($tag)"
+} else {
     set worst_slew 0.0
     set worst_slew_pin ""
     set over 0
     set visited [dict create]
     foreach tree_clock [all_clocks] {
-        set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_property $tree_clock sources]]]
+        set pins {}
+        foreach source [get_property $tree_clock sources] {
+            lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet [get_full_name $source]]]
+        }
         while {[llength $pins]} {
             set pin [lindex $pins 0]
             set pins [lrange $pins 1 end]
