@@ -9,8 +9,8 @@ the generator's port parsers and frame editors. The ports and registers are in
 Placement in the chip
 =====================
 
-The block is a rectangle about 221 x 352 um (the outline follows the measured
-area; ``build/flow/floorplan`` gives the current one). Requests enter on the
+The block is a rectangle of about 221 x 352 um; the outline follows the
+measured area, and ``build/flow/floorplan`` gives the current one. Requests enter on the
 west edge and replies leave on the east edge, grouped by port from north to
 south in lane order (ports 0 and 1, then 2 and 3). AHB, clocks, resets and
 test pins are on the south edge, with ``clk`` near the middle. Pins are on M4
@@ -71,16 +71,18 @@ Hand-off views
 ``make`` builds the views from the committed files. The list below gives each
 view and its state at this revision.
 
-================================ =================================================== =====================
+================================ =================================================== ==========================
 view                             file                                                state
-================================ =================================================== =====================
-GDS                              ``build/flow/final/viola_hpr.gds``                  not yet built
+================================ =================================================== ==========================
+GDS                              ``build/flow/final/viola_hpr.gds``                  built (``make final``)
+routed database (DEF)            ``build/flow/route/viola_hpr.def``                  built (``make route``)
+netlist                          ``build/flow/route/viola_hpr.v``                    built (``make route``)
+parasitics (SPEF)                ``build/flow/route/viola_hpr.spef``                 built by the flow; sign-off
+                                                                                     extracts its own
+constraints, func and shift      ``constraints/func.sdc``, ``constraints/shift.sdc`` committed
+chain and phase map              ``build/flow/place/chains.tsv``                     built (``make chains``)
 LEF abstract                     ``build/views/viola_hpr.lef``                       not yet built
 Liberty timing model, per corner ``build/views/viola_hpr_{SS,TT,FF}.lib``            not yet built
-netlist                          ``build/flow/route/viola_hpr.v``                    not yet built
-parasitics (SPEF)                ``build/signoff/.../parasitics/*.spef``             not yet built
-constraints, func and shift      ``constraints/func.sdc``, ``constraints/shift.sdc`` committed
-chain and phase map              ``build/flow/place/chains.tsv``                     not yet built
-================================ =================================================== =====================
+================================ =================================================== ==========================
 
 The block is not signed off; ``README.rst`` gives the open items.
