@@ -341,10 +341,10 @@ one-cycle loop, and the buffer writes the macro in the cycles without a read.
 The bank is never booked for writes, so the burst costs the other lane nothing
 unless that lane wants the same bank in the same cycle, in which case the two
 alternate. The burst lane pays more: each foreign host that the other lane
-brings to the burst's bank costs it the contention cycle and, since the buffer
-then holds two hosts in turn, up to two eviction cycles. With spread hosts on
-the other lane (one visit to the bank in 16 cycles) the spread lane keeps
-15/16 of its rate and the burst lane about 0.8.
+brings to the burst's bank costs it four cycles, the contention cycle and
+three cycles in which the bank is held for evictions, since the buffer then
+holds two hosts in turn. With spread hosts on the other lane (one visit to the
+bank in 16 cycles) the spread lane keeps 15/16 of its rate.
 
 Host access by software
 -----------------------
