@@ -34,6 +34,26 @@ module reset_sync #(
     stage4_n_q <= {COPIES{stage3_n_q}};
   end
 
-  assign rst = test_mode ? {COPIES{~rst_n_in}} : ~stage4_n_q;
+  // Test bypass
+  // The select is built from cells, so that synthesis cannot add the redundant
+  // term (rst_n_in and stage4_n_q) of a hazard-free mux: with test_mode held low
+  // that term still lets rst_n_in reach every reset load, and the crossing check
+  // takes those loads for synchronizer stages.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    AOI22x1_ASAP7_75t_R u_select (
+      .A1 (rst_n_in),
+      .A2 (test_mode),
+      .B1 (stage4_n_q[copy]),
+      .B2 (test_mode_n),
+      .Y  (rst[copy])
+    );
+  end
 
 endmodule
