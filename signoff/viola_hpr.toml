@@ -87,6 +87,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops and the chains are stitched in the layout; the RTL ties scan_out low"
 
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one shift phase to the next, transparent while the launching phase's clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register space is 4 KB; the fabric's decoder selects the block with ahb_hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "burst type and protection are ignored, and a burst is taken as a string of single transfers, so SEQ and NONSEQ are handled alike"
+
 # Crossings between clk and hclk, and the asynchronous resets
 [[crossing]]
 scheme = "reset"
