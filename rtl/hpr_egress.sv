@@ -32,13 +32,20 @@ module hpr_egress
 
   logic   [3:0]            push;
   reply_t [3:0]            push_data;
-  logic   [3:0]            pop;
   reply_t [3:0]            head;
   logic   [3:0]            slice_load;
   logic   [3:0]            transfer;
   logic   [3:0]            nearly_full;
   logic   [3:0][2:0]       count_kept;
   logic   [3:0][2:0]       count_taken;
+  logic   [3:0]            load_if_ready;
+  logic   [3:0]            load_if_idle;
+  logic   [3:0][2:0]       count_if_ready;
+  logic   [3:0][2:0]       count_if_idle;
+  logic   [3:0][1:0]       read_if_ready;
+  logic   [3:0][1:0]       read_if_idle;
+  logic   [3:0]            valid_if_ready;
+  logic   [3:0]            valid_if_idle;
   logic   [3:0]            slice_clk;
 
   reply_t [3:0]            slice_data;
@@ -62,22 +69,30 @@ module hpr_egress
   end
 
   // Buffer head, the output slice's load and the transfer at the port
+  // rsp_ready arrives late in the cycle, so every register that it steers has
+  // its next value formed for both ready values, and ready only selects.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      head[p]        = buffer[p][read_pointer[p]];
-      transfer[p]    = slice_valid[p] & rsp_ready[p];
-      slice_load[p]  = (count[p] != 3'd0) & (~slice_valid[p] | rsp_ready[p]);
-      pop[p]         = slice_load[p];
-      nearly_full[p] = (count[p] >= 3'(DEPTH - 1));
+      head[p]          = buffer[p][read_pointer[p]];
+      transfer[p]      = slice_valid[p] & rsp_ready[p];
+      load_if_ready[p] = (count[p] != 3'd0);
+      load_if_idle[p]  = (count[p] != 3'd0) & ~slice_valid[p];
+      slice_load[p]    = rsp_ready[p] ? load_if_ready[p] : load_if_idle[p];
+      nearly_full[p]   = (count[p] >= 3'(DEPTH - 1));
     end
   end
 
-  // Buffer control. The count after a push is formed both ways, so the pop
-  // from the port's ready only picks one.
+  // Buffer control
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      count_kept[p]  = push[p] ? count[p] + 3'd1 : count[p];
-      count_taken[p] = push[p] ? count[p] : count[p] - 3'd1;
+      count_kept[p]     = push[p] ? count[p] + 3'd1 : count[p];
+      count_taken[p]    = push[p] ? count[p] : count[p] - 3'd1;
+      count_if_ready[p] = load_if_ready[p] ? count_taken[p] : count_kept[p];
+      count_if_idle[p]  = load_if_idle[p] ? count_taken[p] : count_kept[p];
+      read_if_ready[p]  = read_pointer[p] + 2'(load_if_ready[p]);
+      read_if_idle[p]   = read_pointer[p] + 2'(load_if_idle[p]);
+      valid_if_ready[p] = load_if_ready[p];
+      valid_if_idle[p]  = load_if_idle[p] | slice_valid[p];
     end
   end
 
@@ -91,10 +106,8 @@ module hpr_egress
         if (push[p]) begin
           write_pointer[p] <= write_pointer[p] + 2'd1;
         end
-        if (pop[p]) begin
-          read_pointer[p] <= read_pointer[p] + 2'd1;
-        end
-        count[p] <= pop[p] ? count_taken[p] : count_kept[p];
+        read_pointer[p] <= rsp_ready[p] ? read_if_ready[p] : read_if_idle[p];
+        count[p]        <= rsp_ready[p] ? count_if_ready[p] : count_if_idle[p];
       end
     end
   end
@@ -114,11 +127,7 @@ module hpr_egress
       slice_valid <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (slice_load[p]) begin
-          slice_valid[p] <= 1'b1;
-        end else if (transfer[p]) begin
-          slice_valid[p] <= 1'b0;
-        end
+        slice_valid[p] <= rsp_ready[p] ? valid_if_ready[p] : valid_if_idle[p];
       end
     end
   end
