@@ -119,6 +119,11 @@ check_cells: $(ROUTE_DEF)
 		--hold-list $(CTS_DIR)/hold_cells.txt --hold-list $(ROUTE_DIR)/hold_cells.txt \
 		--max-slvt-pct $(CELL_MAX_SLVT_PCT) --max-hold-area-pct $(CELL_MAX_HOLD_AREA_PCT)
 
+# Design rules and wiring of the routed database
+$(ROUTE_DIR)/routed_checks.log: $(ROUTE_DEF) tools/routed_checks.tcl
+	$(RUN) routed_checks $@ $(LAYPNR_RUN) tools/routed_checks.tcl
+	@grep '^wiring faults' $@
+
 # Early grid drop at an estimated power
 $(FLOW_BUILD)/early_ir/inputs.sha: $(PLACE_DEF) FORCE
 	$(call stamp,$@,$(PLACE_DEF) $(PDN_DIR)/sources.txt $(FLOW_SCRIPTS) flow/early_ir.tcl,$(TOOL_VERSIONS))
@@ -138,6 +143,23 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# Job lines that both proofs share, with the inputs in in/
+EQUIV_JOB = echo "input_paths:"; \
+	echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	echo "verilog_design1_top: $(TOP)"; \
+	echo "verilog_design2_top: $(TOP)"; \
+	echo "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(SS_LIBS)))']"; \
+	echo "mode: replace"; \
+	echo "golden_x: dont_care"; \
+	echo "coarse_cells: true"; \
+	echo "clock: [clk, hclk, scan_clk0, scan_clk1, scan_clk2, scan_clk3]"; \
+	echo "control_rule: off"; \
+	echo "hints: [in/stages]"; \
+	echo "threads: $(THREADS)"; \
+	echo "budget_wall_s: 1800"; \
+	echo "report_json: report.json";
+
 $(FLOW_BUILD)/equiv/inputs.sha: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(RTL_FILES),$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>&1 | head -1))
 
@@ -147,23 +169,34 @@ $(FLOW_BUILD)/equiv/equiv.done: $(FLOW_BUILD)/equiv/inputs.sha
 		$(addprefix -I ,$(RTL_INCLUDES)) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES)
 	cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: $(TOP)"; \
-	  echo "verilog_design2_top: $(TOP)"; \
-	  echo "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(SS_LIBS)))']"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [clk, hclk, scan_clk0, scan_clk1, scan_clk2, scan_clk3]"; \
-	  echo "control_rule: off"; \
-	  echo "hints: [in/stages]"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
+	{ $(EQUIV_JOB) } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(CURDIR)/$(RUN) equiv $(EQUIV_DIR)/equiv.log $(EQCHECK) --config job.yaml
 	@grep -h 'Verdict' $(EQUIV_DIR)/equiv.log
+	touch $@
+
+# Equivalence of the routed netlist with the RTL
+# The chains are stitched in the layout, so scan_en is held at 0, and
+# scan_out, which the RTL ties low, is taken off the reference and off a copy
+# of the netlist. Fillers and taps have no pins and are dropped.
+EQUIV_ROUTE_DIR = $(shell readlink -f $(FLOW_BUILD))/equiv_route
+ROUTE_NETLIST := $(ROUTE_DIR)/$(TOP).v
+SCAN_OUTPUTS := scan_out
+
+$(FLOW_BUILD)/equiv_route/inputs.sha: $(ROUTE_DEF) FORCE
+	$(call stamp,$@,$(ROUTE_NETLIST) $(RTL_FILES) scripts/remove_ports.py,$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>&1 | head -1))
+
+$(FLOW_BUILD)/equiv_route/equiv.done: $(FLOW_BUILD)/equiv_route/inputs.sha
+	rm -rf $(EQUIV_ROUTE_DIR)/in && mkdir -p $(EQUIV_ROUTE_DIR)/in
+	$(RUN) reference $(EQUIV_ROUTE_DIR)/reference.log $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) \
+		$(addprefix -I ,$(RTL_INCLUDES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+		-o $(EQUIV_ROUTE_DIR)/in/ref.v --findings $(EQUIV_ROUTE_DIR)/in/ref.findings $(RTL_FILES)
+	python3 scripts/remove_ports.py $(addprefix --port ,$(SCAN_OUTPUTS)) $(ROUTE_NETLIST) $(EQUIV_ROUTE_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_ROUTE_DIR)/in/stages
+	{ $(EQUIV_JOB) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['FILLER*', 'TAPCELL*', 'DECAP*']"; } > $(EQUIV_ROUTE_DIR)/job.yaml
+	cd $(EQUIV_ROUTE_DIR) && $(CURDIR)/$(RUN) equiv_route $(EQUIV_ROUTE_DIR)/equiv.log $(EQCHECK) --config job.yaml
+	@grep -h 'Verdict' $(EQUIV_ROUTE_DIR)/equiv.log
 	touch $@
 
 # The team's tools must be on PATH
