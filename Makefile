@@ -1,5 +1,5 @@
-# Viola-HPR: make synth, equiv, floorplan, pdn, place, cts, route, final, picture, early, early_ir,
-# check_floorplan, check_clock, check_cells, signoff, clean
+# Viola-HPR: make synth, equiv, floorplan, pdn, place, cts, route, equiv_route, final, picture, early,
+# early_ir, check_floorplan, check_route, check_clock, check_cells, signoff, clean
 
 THREADS ?= 8
 DESIGN_JSON ?= design.json
@@ -32,7 +32,7 @@ FLOW_SCRIPTS := flow/settings.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth floorplan pdn place cts route final picture early early_ir check_floorplan check_clock check_cells equiv signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route final picture early early_ir check_floorplan check_route check_clock check_cells equiv equiv_route signoff clean FORCE
 all: place
 
 # Content stamps
@@ -50,6 +50,7 @@ endef
 include tools/flow.mk
 -include tools/sim.mk
 include tools/scan.mk
+include tools/views.mk
 include model/model.mk
 
 synth: $(NETLIST)
@@ -61,6 +62,7 @@ route: $(ROUTE_DEF)
 final: $(GDS)
 early_ir: $(FLOW_BUILD)/early_ir/drop.txt
 equiv: $(FLOW_BUILD)/equiv/equiv.done
+equiv_route: $(FLOW_BUILD)/equiv_route/equiv.done
 
 # Picture of the routed block
 $(FLOW_BUILD)/picture/inputs.sha: $(ROUTE_DEF) FORCE
@@ -80,6 +82,10 @@ early: $(PLACE_DEF)
 # Floorplan targets on the placed block
 check_floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --sources $(PDN_DIR)/sources.txt --config signoff/$(TOP).sources.toml
+
+# Router violations, wiring, limits and slack of the routed block
+check_route: $(ROUTE_DIR)/routed_checks.log
+	python3 scripts/check_route.py $(ROUTE_DIR) signoff/pending
 
 clean:
 	rm -rf $(FLOW_BUILD) build/signoff/$(TOP)-*.early
@@ -101,8 +107,9 @@ signoff:
 	done; \
 	exit $$status
 
-# Continuous integration: the bench and mutants, the flow at full size, equivalence,
-# early sign-off and the floorplan check; the last line counts passed and failed steps
+# Continuous integration: the bench, coverage and mutants, the flow at full size through
+# routing with its gates, equivalence of the synthesized and routed netlists, early
+# sign-off and the floorplan check; the last line counts passed and failed steps
 .PHONY: ci
 ci:
 	scripts/ci.sh

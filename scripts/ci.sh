@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 export THREADS
 mkdir -p build/ci
+ci_start=$(date +%s)
 passed=0
 failed=0
 failures=()
@@ -29,26 +30,43 @@ step() {
         failed=$((failed + 1))
         failures+=("$name")
     fi
+    return $status
+}
+
+# Steps on the routed block fail at once where the flow step failed, rather
+# than start the flow again through make.
+flow_failed=0
+after_route() {
+    if [ $flow_failed -ne 0 ]; then
+        echo "== $1 FAILED: not run, since the flow step failed"
+        failed=$((failed + 1))
+        failures+=("$1")
+        return 1
+    fi
+    step "$@"
 }
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-    steps=(lint function flow slack equiv early floorplan)
+    steps=(lint function flow slack routed equiv equiv_route early floorplan)
 fi
 
 for name in "${steps[@]}"; do
     case $name in
-        lint)      step lint make lint ;;
-        function)  step function signoff run signoff/viola_hpr.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci-function ;;
-        flow)      step flow make place THREADS="$THREADS" ;;
-        slack)     step slack python3 scripts/check_slack.py build/flow/place/place.log signoff/pending ;;
-        equiv)     step equiv make equiv THREADS="$THREADS" ;;
-        early)     step early make early ;;
-        floorplan) step floorplan make check_floorplan ;;
-        *)         echo "unknown step $name"; failed=$((failed + 1)); failures+=("$name") ;;
+        lint)        step lint make lint ;;
+        function)    step function signoff run signoff/viola_hpr.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci-function ;;
+        flow)        step flow make route THREADS="$THREADS" || flow_failed=1 ;;
+        slack)       step slack python3 scripts/check_slack.py --scene func/SS build/flow/place/place.log signoff/pending ;;
+        routed)      after_route routed make check_route THREADS="$THREADS" ;;
+        equiv)       step equiv make equiv THREADS="$THREADS" ;;
+        equiv_route) after_route equiv_route make equiv_route THREADS="$THREADS" ;;
+        early)       step early make early ;;
+        floorplan)   step floorplan make check_floorplan ;;
+        *)           echo "unknown step $name"; failed=$((failed + 1)); failures+=("$name") ;;
     esac
 done
 
+echo "== all steps in $(( $(date +%s) - ci_start )) s"
 if [ $failed -ne 0 ]; then
     echo "failed: ${failures[*]}"
 fi
