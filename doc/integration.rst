@@ -68,21 +68,50 @@ shift.
 Hand-off views
 ==============
 
-``make`` builds the views from the committed files. The list below gives each
-view and its state at this revision.
+``make views`` writes the views from the routed database into
+``build/views``, next to copies of the routed netlist and of the func and shift
+constraints. ``make check_views`` reads the LEF and the Liberty models back. The
+GDS, the DEF and the chain map stay where their stages write them. The list
+below gives each view and its state at this revision.
 
-================================ =================================================== ==========================
-view                             file                                                state
-================================ =================================================== ==========================
-GDS                              ``build/flow/final/viola_hpr.gds``                  built (``make final``)
-routed database (DEF)            ``build/flow/route/viola_hpr.def``                  built (``make route``)
-netlist                          ``build/flow/route/viola_hpr.v``                    built (``make route``)
-parasitics (SPEF)                ``build/flow/route/viola_hpr.spef``                 built by the flow; sign-off
-                                                                                     extracts its own
-constraints, func and shift      ``constraints/func.sdc``, ``constraints/shift.sdc`` committed
-chain and phase map              ``build/flow/place/chains.tsv``                     built (``make chains``)
-LEF abstract                     ``build/views/viola_hpr.lef``                       not yet built
-Liberty timing model, per corner ``build/views/viola_hpr_{SS,TT,FF}.lib``            not yet built
-================================ =================================================== ==========================
+================================ ============================================= ==============================
+view                             file                                          state
+================================ ============================================= ==============================
+GDS                              ``build/flow/final/viola_hpr.gds``            built (``make final``)
+routed database (DEF)            ``build/flow/route/viola_hpr.def``            built (``make route``)
+netlist                          ``build/views/viola_hpr.v``                   built (``make views``)
+parasitics (SPEF), per corner    ``build/views/viola_hpr_{SS,TT,FF}.spef``     built (``make views``)
+constraints, func and shift      ``build/views/constraints/func.sdc``,         built (``make views``)
+                                 ``shift.sdc`` and the files they source
+chain and phase map              ``build/flow/place/chains.tsv``               built (``make chains``)
+LEF abstract                     ``build/views/viola_hpr.lef``                 built (``make views``), read
+                                                                               back (``make check_views``)
+Liberty timing model, per corner ``build/views/viola_hpr_{SS,TT,FF}.lib``      built (``make views``), read
+                                                                               back (``make check_views``)
+================================ ============================================= ==============================
+
+The LEF abstract closes M1 to M7 over the whole block. Signal pins sit on the
+block edge, on M4 (west and east) and M5 (south). VDD and VSS are given by
+their M8 and M9 straps alone, which is where the chip's grid joins them, and
+the block has no other metal on those two layers.
+
+The Liberty models are for functional mode, with ``test_mode`` and ``scan_en``
+low. Each is written in a session that holds only its own corner's libraries
+and parasitics, because with several corners loaded a fast model can take the
+slow clock-to-output, which hides hold misses at the chip. The constraints are
+``func.sdc`` without the driving cells of ``ports.sdc``, so that the chip's own
+drivers count once. Setup and hold checks at the inputs include the block's
+derates (5%, and 10% on the SRAMs). The clock-to-output and clock tree arcs
+carry none, so the chip's timer derates them as it does any cell. The models
+hold timing only, without power figures or supply pins. ``make check_views``
+compares the pins of the LEF and of each model with the ports of the netlist,
+and fails unless every output's clock-to-output, early and late, falls from SS
+to TT to FF.
+
+ASAP7 has one set of extraction rules, so the three SPEF files carry the same
+values. The constraint copies keep their ``source`` lines and are read from
+``build/views`` (``read_sdc constraints/func.sdc``). They also source
+``/opt/signoff/sdc.tcl``, which sets the port budgets against the mean clock
+arrival of the block's registers.
 
 The block is not signed off; ``README.rst`` gives the open items.
