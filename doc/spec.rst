@@ -551,7 +551,11 @@ The first two stages clear as soon as the pin falls, so the internal reset
 asserts 1 to 2 cycles after the pin falls, on a clock edge, and releases 3 to
 4 cycles after it rises. Flops reset synchronously from the
 internal reset, since ASAP7 scan flops have no reset pin. In ``test_mode`` the
-synchronizer is bypassed so that the tester controls reset directly. The core
+synchronizer is bypassed so that the tester controls reset directly. Because
+the reset goes through each flop's data input, it acts in capture mode. In
+shift mode the flops of the routed netlist take their scan inputs instead,
+while the RTL, which has no chains, resets each phase group on its own scan
+clock. The core
 synchronizer's last stage is built once for each unit, so that each copy
 drives only its own unit's flops and the reset reaches over 10,000 flops in one
 timed cycle.
@@ -665,8 +669,11 @@ Power grid and IR drop
 VDD and VSS bumps alternate on a 50 um grid and feed M9. M8 and M9 carry power
 only, and signals use M1 to M7. The grid runs from the bumps down to the M1
 rails through straps on M9, M8, M7, M6 and M5; M5 also crosses the macros' M4
-supply pins. Each bump is a 16 um pad, and sign-off feeds each rail at the
-points of its M9 straps under its pads. The core clock trunk from the south
+supply pins. The M8 and M9 straps are 2 um wide, the widest that the rules
+allow, with 1 um between a VDD and a VSS strap, so each net has a third of
+both layers. Each bump is a 16 um pad that touches the M9 straps of its net
+along the 16 um that it covers, and sign-off feeds each rail at points one
+strap width apart along those lengths. The core clock trunk from the south
 pin to the clock muxes runs on M6 and M7.
 
 The limit is 3% static drop per rail at 1.25 times peak power. Static drop is

@@ -22,8 +22,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch(M5) -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch(M6) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch $strap_pitch(M7) -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch $strap_pitch(M8) -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch $strap_pitch(M9) -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $strap_pitch(M8) -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing -pitch $strap_pitch(M9) -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -43,12 +43,16 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # Feed points
-# Each bump is a 16 um pad on the M9 straps of its net beneath it. Sign-off
-# and the early drop analysis feed each rail at those strap points.
+# Each bump is a 16 um pad on the M9 straps of its net beneath it, in contact
+# along the whole strap length that the pad covers. Sign-off and the early drop
+# analysis feed each rail at points spaced one strap width apart along those
+# lengths. One point per strap at the pad's centre would add a spreading drop
+# in the strap that the pad does not have.
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / 1000.0}]
 set die_height [expr {[$die dy] / 1000.0}]
 set half [expr {$pad_size / 2}]
+set steps [expr {int($pad_size / $top_strap_width)}]
 set points {}
 foreach site [bump_sites $die_width $die_height] {
     lassign $site net_name x y
@@ -57,8 +61,12 @@ foreach site [bump_sites $die_width $die_height] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
             set centre [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-            if {abs($centre - $x) <= $half && [$box yMin] / 1000.0 <= $y && [$box yMax] / 1000.0 >= $y} {
-                lappend points [list $net_name [format %.3f $centre] [format %.3f $y]]
+            if {abs($centre - $x) > $half} continue
+            for {set step 0} {$step < $steps} {incr step} {
+                set point_y [expr {$y - $half + ($step + 0.5) * $pad_size / $steps}]
+                if {[$box yMin] / 1000.0 <= $point_y && [$box yMax] / 1000.0 >= $point_y} {
+                    lappend points [list $net_name [format %.3f $centre] [format %.3f $point_y]]
+                }
             }
         }
     }

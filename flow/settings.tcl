@@ -130,8 +130,13 @@ set pin_band 0.46
 set supply_volts 0.70
 set bump_pitch 50.0
 set pad_size 16.0
-# Pitches of each net's straps, sized for 2.4% drop at the estimated power
-array set strap_pitch {M5 2.7 M6 5.4 M7 5.4 M8 6.4 M9 8.0}
+# Pitches of each net's straps. M8 and M9 carry only power, so their straps
+# are as wide as the deck allows (2 um) with the 1 um spacing that wide metal
+# needs, a third of each layer for each net. The first grid, with 1.6 um
+# straps at 6.4 and 8 um, dropped 3.0% at the workload's power.
+array set strap_pitch {M5 2.7 M6 5.4 M7 5.4 M8 6.0 M9 6.0}
+set top_strap_width 2.0
+set top_strap_spacing 1.0
 
 # Bumps alternate VDD and VSS on a square grid centred on the die.
 proc bump_sites {die_width die_height} {
@@ -173,6 +178,9 @@ set scan_trunk_buffer BUFx12f_ASAP7_75t_L
 # Hold repair may use the kit's delay cells, which the general list bars.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 5
+# Percent of the slew limit kept in hand on the constant test nets, since no
+# repair after the tree sees them and routing adds wire.
+set constant_slew_margin 20
 
 # Routing
 # Signals and clocks stay on M2 to M7, with M1 for pin access alone.
