@@ -11,18 +11,9 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_opt_config -keep_sizing_vt 1
+run_hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-
-proc port_loads {port} {
-    set loads {}
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 
 proc micron {dbu} {
     expr {$dbu / 1000.0}
@@ -46,7 +37,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 report_cts -out_file $out_dir/cts.rpt
 
 # Clock muxes
-# The tree builder places each mux at the middle of its phase group's registers.
+# The tree builder moves each mux towards its phase group's registers.
 set trunk [clock_trunk_nets [[$block findBTerm clk] getNet]]
 set muxes {}
 foreach net $trunk {
@@ -206,6 +197,27 @@ foreach inst [$block getInsts] {
 }
 close $hold_list
 puts "cts: hold repair added $added cells"
+
+# Constant nets
+# Case analysis holds scan_en and test_mode in every mode, so timing sees no
+# transition on their nets and the repair leaves their slew alone. Sign-off
+# holds them to the slew limit all the same, and these nets span the die (the
+# SRAM disables and the clock mux selects). So they are repaired once with the
+# case analysis lifted, with a margin for the wires that routing adds, and the
+# constraints' values are put back.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+estimate_parasitics -placement
+repair_design -slew_margin $constant_slew_margin
+run_hook after_repair_design
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports {scan_en test_mode}]
+}
+set_mode func
 
 detailed_placement
 check_placement

@@ -12,6 +12,7 @@ set_dont_use $dont_use
 # Synthesis chose the thresholds and keeps SLVT within a quarter of the cells,
 # so repairs size cells within their own threshold.
 set_opt_config -keep_sizing_vt 1
+run_hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Port buffers

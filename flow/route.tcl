@@ -11,6 +11,7 @@ set_wire_rc -clock -layer M5
 read_tree_constraints
 set_dont_use $dont_use
 set_opt_config -keep_sizing_vt 1
+run_hook repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -18,10 +19,34 @@ foreach port {clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     run_hook net_layers [lmap net [clock_trunk_nets [[$block findBTerm $port] getNet]] { $net getName }] $trunk_layers
 }
 
+# Cells that this stage adds, listed at its end
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] 1
+}
+
 # Global route
 # Without -allow_congestion the router stops with an error where overflow
 # remains, so a layout that does not converge goes no further.
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global routes
+# The routes run longer than the placement estimate, most on the bank write
+# data from the update units (60 ps at the first try), so setup and hold are
+# repaired again before detailed routing.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_vt_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 write_guides $out_dir/route.guide
 
 estimate_parasitics -global_routing
@@ -40,10 +65,6 @@ detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $to
 check_antennas -report_file $out_dir/antenna.rpt
 
 # Repair on extracted wires
-set before_repair [dict create]
-foreach inst [$block getInsts] {
-    dict set before_repair [$inst getName] 1
-}
 set_extraction_rules_file $platform/rcx_patterns.rules
 unset_dont_use $hold_cells
 run_hook after_detailed_route $out_dir
@@ -57,7 +78,7 @@ foreach inst [$block getInsts] {
     }
 }
 close $repair_list
-puts "route: the routed repair added $added cells"
+puts "route: the repairs on global and detailed routes added $added cells"
 
 # Fillers
 filler_placement $filler_cells
