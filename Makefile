@@ -80,8 +80,9 @@ early: $(PLACE_DEF)
 	@tail -n 3 $(FLOW_BUILD)/early/signoff.log
 
 # Floorplan targets on the placed block
-check_floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --sources $(PDN_DIR)/sources.txt --config signoff/$(TOP).sources.toml
+check_floorplan: $(PLACE_DEF) $(CHAIN_MAP)
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --sources $(PDN_DIR)/sources.txt --config signoff/$(TOP).sources.toml \
+	  --chains $(CHAIN_MAP)
 
 # Router violations, wiring, limits and slack of the routed block
 check_route: $(ROUTE_DIR)/routed_checks.log
