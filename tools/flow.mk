@@ -61,7 +61,7 @@ $(CTS_DEF): $(CTS_DIR)/inputs.sha
 
 # Global and detailed routing, repair on extracted wires, fillers
 $(ROUTE_DIR)/inputs.sha: $(CTS_DEF) FORCE
-	$(call stamp,$@,$(CTS_DIR)/cts.odb $(FLOW_SCRIPTS) flow/route.tcl tools/laypnr_hooks.tcl $(SDC_FILES),$(TOOL_VERSIONS))
+	$(call stamp,$@,$(CTS_DIR)/cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/eco.tcl tools/laypnr_hooks.tcl $(SDC_FILES),$(TOOL_VERSIONS))
 
 $(ROUTE_DEF): $(ROUTE_DIR)/inputs.sha
 	$(RUN) route $(ROUTE_DIR)/route.log $(LAYPNR_RUN) flow/route.tcl
