@@ -1,4 +1,4 @@
-# Routing: global route, antennas, detailed route on M1 to M7, repair on extracted wires, fillers
+# Routing: global route with repair, detailed route on M1 to M7, repair on extracted wires, ECO, fillers
 
 source flow/settings.tcl
 set out_dir $build_dir/route
@@ -79,6 +79,9 @@ foreach inst [$block getInsts] {
 }
 close $repair_list
 puts "route: the repairs on global and detailed routes added $added cells"
+
+# ECO for the last setup misses
+source flow/eco.tcl
 
 # Fillers
 filler_placement $filler_cells
