@@ -2,14 +2,26 @@
 # The routing stage sources this after its repair on extracted wires, with the
 # design routed and no fillers yet.
 
-# A register whose setup slack is still under the target gets a delay cell
+# A register whose setup slack is still under the target gets a buffer
 # between its clock pin and its leaf net, so that it captures later, where the
 # paths that it launches and the hold of the paths into it have room for the
-# delay. Only the register's own leaf wire is routed again.
+# delay. Only the register's own leaf wire is routed again. Such a register
+# misses because its clock comes early, so the small delay stays inside the
+# tree's spread, which the clock check measures afterwards.
+
+# Settings
+# The delays are upper bounds for BUFx2 with its leaf wire at SS and FF.
+set eco_setup_target 0
+set eco_skew_margin 5
+set eco_skew_buffer BUFx2_ASAP7_75t_R
+set eco_skew_delay_slow 20
+set eco_skew_delay_fast 12
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef
 report_worst_slack -max -digits 1
+
 set skewed {}
 set clock_pins {}
 foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_target -group_path_count 50 -endpoint_path_count 1] {
@@ -30,7 +42,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_target -gr
         set hold_slack [expr {min($hold_slack, [get_property $hold slack])}]
     }
     puts "eco: $name is [format %.1f $miss] ps short of the setup target; launch slack [format %.1f $launch_slack], hold slack [format %.1f $hold_slack]"
-    if {min($launch_slack, $hold_slack) < $miss + 2 * $eco_skew_margin} {
+    if {$launch_slack < $eco_skew_delay_slow + $eco_skew_margin || $hold_slack < $eco_skew_delay_fast + $eco_skew_margin} {
         puts "eco: $name has no room for a clock delay"
         continue
     }

@@ -186,11 +186,6 @@ set constant_slew_margin 20
 # Signals and clocks stay on M2 to M7, with M1 for pin access alone.
 set bottom_signal_layer M2
 set top_signal_layer M7
-# ECO after the routed repair: registers still short of the setup target get
-# a delay cell on their clock pin, where the paths around them have room.
-set eco_setup_target 3
-set eco_skew_margin 5
-set eco_skew_buffer HB1xp67_ASAP7_75t_R
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # Early drop analysis
