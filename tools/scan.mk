@@ -59,3 +59,11 @@ scan_cases: $(CHAIN_MAP) $(SCAN_NETLIST)
 	grep 'SCAN FAIL' $(SCAN_CASES_DIR)/swapped/shift.log
 	grep 'wrong$$' $(SCAN_CASES_DIR)/swapped/shift.log | grep -v ' 0 wrong'
 	@echo "scan_cases: both bad inputs refused"
+
+# The shift simulation and chain check on the routed netlist, after the tree,
+# hold repair and the ECO, as make signoff runs them
+SCAN_FINAL_DIR ?= $(FLOW_BUILD)/scan_final
+.PHONY: scan_final
+scan_final: $(ROUTE_DEF)
+	$(MAKE) check_chains scan_sim SCAN_DB=$(ROUTE_DIR)/route.odb SCAN_DEF=$(ROUTE_DEF) \
+	  CHAIN_MAP=$(SCAN_FINAL_DIR)/chains.tsv SCAN_SIM_DIR=$(SCAN_FINAL_DIR)/sim
