@@ -82,8 +82,9 @@ covers it. Rows marked M come from the Murphi models (``make model``).
      - One source point per bump fails the drop limit: 1.4 to 1.7 W/mm\ :sup:`2`
        gives 2.4 to 2.9% against 2.4%.
      - serious
-     - Bumps are 16 um pads fed at the M9 strap points under each pad; straps
-       sized for 2.4% from a power estimate before placement.
+     - Bumps are 16 um pads fed along the M9 straps that each pad covers.
+       M8 and M9 straps are 2 um wide at 6 um, checked against the
+       workload's power after the first routed run missed (3.03%).
      - Sign-off ``ir`` in both variants; early grid-only drop analysis at the
        floorplan.
    * - R8

@@ -5,9 +5,8 @@
 # A register whose setup slack is still under the target gets a buffer
 # between its clock pin and its leaf net, so that it captures later, where the
 # paths that it launches and the hold of the paths into it have room for the
-# delay. Only the register's own leaf wire is routed again. Such a register
-# misses because its clock comes early, so the small delay stays inside the
-# tree's spread, which the clock check measures afterwards.
+# delay. Only the register's own leaf wire is routed again. The delay can
+# widen the clock's spread, which the clock check measures afterwards.
 
 # Settings
 # The delays are upper bounds for BUFx2 with its leaf wire at SS and FF.
