@@ -2087,14 +2087,17 @@
     test_mode = 1'b0;
     #(2.0);
 
-    // Functional mode again: reset with the clocks running, then load and check
-    all_ready();
+    // Functional mode again: reset with the clocks running, then load and check.
+    // The flops hold scan data until the reset acts, so no reply is taken before.
+    for (int p = 0; p < 4; p++)
+      ready_patterns[p].set(READY_NEVER);
     rst_n = 1'b0;
     hresetn = 1'b0;
     clk_run = 1;
     hclk_run = 1;
     wait_clk(24);
     wait_hclk(12);
+    all_ready();
     rst_n = 1'b1;
     hresetn = 1'b1;
     scoreboard.core_reset();
