@@ -95,7 +95,7 @@ clean:
 # func and shift variants one after the other, then the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check_clock check_cells check_floorplan xcheck scan_final
+OWN_CHECKS := check_clock check_cells check_floorplan xcheck scan_final check_views
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
