@@ -14,4 +14,5 @@ sizing       d8b0141    synthesis     n/a       n/a       n/a    n/a        n/a 
 place-01     7512629    placement     -90.4     -38.0     n/a    0          n/a    42,805      2026-12-25-place-01.rst
 place-02     d7d454c    placement     +16.5     0         n/a    0          n/a    41,877      2026-12-25-place-02.rst
 route-01     c2b1690    sign-off      +3.8      0         +8.3   0          0      46,686      2026-12-25-route-01.rst
+route-02     c48528b    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-route-02.rst
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================
