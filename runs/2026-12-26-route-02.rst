@@ -152,4 +152,8 @@ has been made with the mended bench.
 A run of the shift variant's power and drop alone
 (``--only power,ir``, ``build/signoff/shift_ir``) gave 1.46% on VDD and 1.55% on VSS at 175.7 mW, with half of all flops toggling each shift cycle.
 
-The shift variant's whole run (``-D variant=shift --record``) was started after the func run and had not finished when this record was written.
+The shift variant's whole run (``signoff run signoff/viola_hpr.toml -j 8 -D
+variant=shift --record --out build/signoff/full_shift``), made with the
+mended bench on the same layout, took 2 h 20 min and ended SIGNOFF PASS, with all 28 applicable checks passed. Gate simulation
+passed all 24 items on both netlists from every start, and the drop in the
+whole run equals that of the run alone.

@@ -19,3 +19,23 @@ viola_hpr-func,setup_slack_ns,0.006927
 viola_hpr-func,synth_cells,96028
 viola_hpr-func,timed_endpoints,203439
 viola_hpr-func,wire_length_um,1.47792e+06
+viola_hpr-shift,bench_latency_cycles,27
+viola_hpr-shift,bench_requests_per_cycle,2
+viola_hpr-shift,bench_requests_per_cycle_random,1.856
+viola_hpr-shift,bench_shift_end_ns,10249.8
+viola_hpr-shift,bench_shift_start_ns,7242.3
+viola_hpr-shift,bench_workload_end_ns,6623.2
+viola_hpr-shift,bench_workload_start_ns,5243.8
+viola_hpr-shift,cell_area_um2,20124.7
+viola_hpr-shift,core_area_um2,75355.8
+viola_hpr-shift,die_area_um2,77812
+viola_hpr-shift,excepted_endpoints,1532
+viola_hpr-shift,exceptions,18
+viola_hpr-shift,hold_slack_ns,0.009089
+viola_hpr-shift,max_delays_ns,2.6897
+viola_hpr-shift,period_ns,0.6897
+viola_hpr-shift,power_mw,175.697
+viola_hpr-shift,setup_slack_ns,0.006927
+viola_hpr-shift,synth_cells,96028
+viola_hpr-shift,timed_endpoints,203439
+viola_hpr-shift,wire_length_um,1.47792e+06
