@@ -68,3 +68,10 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# Outline at RTL freeze: the routed cell and SRAM area (47,434 um2) at 63%
+# utilization in a core 1.6 times as tall as wide, with its ring, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 77000
+max = 78500
