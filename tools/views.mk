@@ -2,54 +2,140 @@
 
 VIEWS_BUILD ?= $(dir $(FLOW_BUILD))views
 VIEWS_WORK := $(VIEWS_BUILD)/work
+VIEWS_CASES_DIR := $(VIEWS_WORK)/cases
 VIEW_CORNERS := SS TT FF
+# Shift mode is timed at the corners of the layout's shift scenes.
+SHIFT_CORNERS := SS FF
 
-# The func and shift constraints with every file that they source from constraints/
+VIEWS_NETLIST := $(VIEWS_BUILD)/$(TOP).v
+VIEWS_CHAIN_MAP := $(VIEWS_BUILD)/$(TOP)_chains.tsv
+VIEWS_CHAIN_SUMMARY := $(VIEWS_BUILD)/$(TOP)_chains.txt
+VIEWS_MANIFEST := $(VIEWS_BUILD)/MANIFEST.tsv
+FUNC_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(TOP)_$(corner).lib)
+SHIFT_MODELS := $(foreach corner,$(SHIFT_CORNERS),$(VIEWS_BUILD)/$(TOP)_shift_$(corner).lib)
+
+VIEW_FILES := $(VIEWS_BUILD)/$(TOP).gds $(VIEWS_BUILD)/$(TOP).lef $(VIEWS_NETLIST) $(VIEWS_CHAIN_MAP) $(VIEWS_CHAIN_SUMMARY) \
+	$(FUNC_MODELS) $(SHIFT_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(TOP)_$(corner).spef)
+
+# Constraints per mode
+# tools/sdc.mk, read before this file, lists self-contained SDC views in
+# HANDOFF_SDC_VIEWS. Without it the views carry copies of the func and shift
+# constraints with every file that they source from constraints/.
 HANDOFF_SDC := constraints/func.sdc constraints/shift.sdc
 HANDOFF_SDC += $(shell sed -n 's|^source \(constraints/.*\.sdc\)$$|\1|p' $(HANDOFF_SDC))
+SDC_COPIES := $(addprefix $(VIEWS_BUILD)/,$(sort $(HANDOFF_SDC)))
+VIEW_SDC := $(or $(HANDOFF_SDC_VIEWS),$(SDC_COPIES))
 
-VIEW_FILES := $(VIEWS_BUILD)/$(TOP).lef $(VIEWS_BUILD)/$(TOP).v $(addprefix $(VIEWS_BUILD)/,$(sort $(HANDOFF_SDC))) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(TOP)_$(corner).lib $(VIEWS_BUILD)/$(TOP)_$(corner).spef)
-
-.PHONY: views check_views
-views: $(VIEW_FILES)
+.PHONY: views check_views views_cases
+views: $(VIEW_FILES) $(VIEW_SDC) $(if $(HANDOFF_SDC_VIEWS),handoff_sdc) $(VIEWS_MANIFEST)
 
 $(VIEWS_WORK)/inputs.sha: $(ROUTE_DEF) FORCE
 	$(call stamp,$@,$(ROUTE_DIR)/route.odb $(ROUTE_DIR)/$(TOP).v $(FLOW_SCRIPTS) flow/views.tcl $(SDC_FILES),$(TOOL_VERSIONS))
+
+# GDS
+$(VIEWS_BUILD)/$(TOP).gds: $(GDS)
+	@mkdir -p $(dir $@)
+	cp $(GDS) $@
 
 # LEF abstract
 $(VIEWS_BUILD)/$(TOP).lef: $(VIEWS_WORK)/inputs.sha
 	VIEW=lef VIEWS_BUILD=$(VIEWS_BUILD) $(RUN) views_lef $(VIEWS_WORK)/lef.log $(LAYPNR_RUN) flow/views.tcl
 	@grep '^views:' $(VIEWS_WORK)/lef.log
 
+# Netlist and chain map
+# The map of the routed database and the netlist are written in one session.
+# make scan_final runs the chain check and the shift simulation on this very
+# pair, in a make of its own where CHAIN_MAP names the map and the chain rule
+# of tools/scan.mk stands for this one.
+ifneq ($(CHAIN_MAP),$(VIEWS_CHAIN_MAP))
+$(VIEWS_CHAIN_MAP) $(VIEWS_NETLIST) &: $(VIEWS_WORK)/inputs.sha $(ROUTE_DIR)/route.odb flow/scan_map.tcl flow/scan_trace.tcl
+	SCAN_DB=$(ROUTE_DIR)/route.odb SCAN_MAP=$(VIEWS_CHAIN_MAP) SCAN_NETLIST=$(VIEWS_NETLIST) \
+	$(RUN) views_chains $(VIEWS_WORK)/chains.log $(LAYPNR_RUN) flow/scan_map.tcl
+	@grep '^scan_map:' $(VIEWS_WORK)/chains.log
+endif
+scan_final: $(VIEWS_CHAIN_MAP) $(VIEWS_NETLIST)
+
+$(VIEWS_CHAIN_SUMMARY): $(VIEWS_CHAIN_MAP) $(VIEWS_WORK)/shift_$(firstword $(SHIFT_CORNERS))_clocks.tsv scripts/chain_summary.py
+	python3 scripts/chain_summary.py --map $(VIEWS_CHAIN_MAP) --clocks $(word 2,$^) --out $@ --top $(TOP)
+
 # Constraints of the models
 # A driving cell on a port would go into every arc of the model, and the
 # chip's own driver would then count twice (25 ps at the clock port). So the
-# models read func.sdc with the driving cells of ports.sdc taken out.
-$(VIEWS_WORK)/func.sdc: $(VIEWS_WORK)/inputs.sha
-	sed '/^set_driving_cell/d' constraints/ports.sdc > $(VIEWS_WORK)/ports.sdc
-	sed 's|^source constraints/ports.sdc$$|source $(VIEWS_WORK)/ports.sdc|' constraints/func.sdc > $@
+# models read func.sdc and shift.sdc with the driving cells of ports.sdc taken out.
+$(VIEWS_WORK)/ports.sdc: $(VIEWS_WORK)/inputs.sha
+	sed '/^set_driving_cell/d' constraints/ports.sdc > $@
+
+$(VIEWS_WORK)/func.sdc $(VIEWS_WORK)/shift.sdc: $(VIEWS_WORK)/%.sdc: $(VIEWS_WORK)/ports.sdc
+	sed 's|^source constraints/ports.sdc$$|source $(VIEWS_WORK)/ports.sdc|' constraints/$*.sdc > $@
 	grep -q '^source $(VIEWS_WORK)/ports.sdc$$' $@
 	grep -n set_driving_cell $@ $$(sed -n 's|^source ||p' $@); test $$? -eq 1
 
-# SPEF and Liberty model of each corner, in a session of its own
-$(VIEWS_BUILD)/$(TOP)_%.lib $(VIEWS_BUILD)/$(TOP)_%.spef: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/func.sdc
-	VIEW=$* VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_SDC=$(VIEWS_WORK)/func.sdc \
-	$(RUN) views_$* $(VIEWS_WORK)/$*.log $(LAYPNR_RUN) flow/views.tcl
-	@grep '^views:\|^worst slack' $(VIEWS_WORK)/$*.log
+# SPEF and func model of each corner, in a session of its own
+$(VIEWS_WORK)/func_%.lib $(VIEWS_BUILD)/$(TOP)_%.spef: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/func.sdc
+	VIEW=func VIEW_CORNER=$* VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_SDC=$(VIEWS_WORK)/func.sdc \
+	$(RUN) views_func_$* $(VIEWS_WORK)/func_$*.log $(LAYPNR_RUN) flow/views.tcl
+	@grep '^views:\|^worst slack' $(VIEWS_WORK)/func_$*.log
 
-# Netlist and constraints as they are
-$(VIEWS_BUILD)/$(TOP).v: $(VIEWS_WORK)/inputs.sha
-	cp $(ROUTE_DIR)/$(TOP).v $@
+# Shift model of each corner on the same SPEF, with the scan clocks as read
+$(VIEWS_WORK)/shift_%.lib $(VIEWS_WORK)/shift_%_clocks.tsv: $(VIEWS_BUILD)/$(TOP)_%.spef $(VIEWS_WORK)/shift.sdc
+	VIEW=shift VIEW_CORNER=$* VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_SDC=$(VIEWS_WORK)/shift.sdc \
+	$(RUN) views_shift_$* $(VIEWS_WORK)/shift_$*.log $(LAYPNR_RUN) flow/views.tcl
+	@grep '^views:\|^worst slack' $(VIEWS_WORK)/shift_$*.log
 
-$(VIEWS_BUILD)/constraints/%.sdc: $(VIEWS_WORK)/inputs.sha
+# Supply pins
+# The model writer leaves out VDD and VSS, so they are added to its output.
+$(FUNC_MODELS): $(VIEWS_BUILD)/$(TOP)_%.lib: $(VIEWS_WORK)/func_%.lib scripts/liberty_supplies.py
+	python3 scripts/liberty_supplies.py $< $@
+
+$(SHIFT_MODELS): $(VIEWS_BUILD)/$(TOP)_shift_%.lib: $(VIEWS_WORK)/shift_%.lib scripts/liberty_supplies.py
+	python3 scripts/liberty_supplies.py $< $@
+
+# Copies of the constraints as they are
+$(SDC_COPIES): $(VIEWS_BUILD)/constraints/%.sdc: $(VIEWS_WORK)/inputs.sha
 	@mkdir -p $(dir $@)
 	cp constraints/$*.sdc $@
 
-# Pins of the LEF and of each model against the netlist, and the clock-to-output
-# of each corner against every faster one
-check_views: $(VIEW_FILES)
-	@VIEWS_BUILD=$(VIEWS_BUILD) VIEWS_TOP=$(TOP) VIEWS_CORNERS="$(VIEW_CORNERS)" \
-	$(RUN) check_views $(VIEWS_WORK)/check_views.log openroad -no_splash -no_init -exit scripts/check_views.tcl; \
-	status=$$?; grep '^check_views:' $(VIEWS_WORK)/check_views.log; \
-	grep -q '^check_views: PASS' $(VIEWS_WORK)/check_views.log && exit $$status || exit 1
+# Manifest, with the commit of the work tree at the time the views changed
+$(VIEWS_MANIFEST): $(VIEW_FILES) $(VIEW_SDC) scripts/views_manifest.py
+	$(if $(HANDOFF_SDC_VIEWS),rm -f $(filter-out $(HANDOFF_SDC_VIEWS),$(SDC_COPIES)); \
+	  [ ! -d $(VIEWS_BUILD)/constraints ] || rmdir --ignore-fail-on-non-empty $(VIEWS_BUILD)/constraints)
+	python3 scripts/views_manifest.py --dir $(VIEWS_BUILD) --out $@ --top $(TOP) $(VIEW_FILES) $(VIEW_SDC)
+
+# Read-back of every view in a folder, its logs in work/: $(call check_views_in,FOLDER)
+# The block's views are read in one session and each mode's models in another.
+define check_views_in
+status=0; \
+VIEWS_BUILD=$(1) VIEWS_TOP=$(TOP) VIEWS_KLAYOUT=$(KLAYOUT) \
+$(RUN) check_views $(1)/work/check_views.log openroad -no_splash -no_init -exit scripts/check_views.tcl > /dev/null; \
+for mode in func shift; do \
+  VIEWS_BUILD=$(1) VIEWS_TOP=$(TOP) VIEWS_MODE=$$mode VIEWS_CORNERS="$$([ $$mode = func ] && echo $(VIEW_CORNERS) || echo $(SHIFT_CORNERS))" \
+  $(RUN) check_views_$$mode $(1)/work/check_views_$$mode.log openroad -no_splash -no_init -exit scripts/check_view_models.tcl > /dev/null; \
+done; \
+for log in check_views check_views_func check_views_shift; do \
+  grep '^check_views:' $(1)/work/$$log.log || echo "check_views: FAIL, no findings in $(1)/work/$$log.log"; \
+  grep -q '^check_views: PASS' $(1)/work/$$log.log || status=1; \
+done; \
+[ $$status -eq 0 ] && echo "check_views: PASS" || { echo "check_views: FAIL"; exit 1; }
+endef
+
+# Pins, supplies and arcs of the models against the netlist and across corners,
+# the chain map against the netlist, the GDS against the LEF and the manifest
+# against the files; then the bad case, which must fail
+check_views: $(VIEWS_MANIFEST)
+	@$(call check_views_in,$(VIEWS_BUILD))
+	$(views_case)
+
+views_cases: $(VIEWS_MANIFEST)
+	$(views_case)
+
+# A copy of the views whose shift model at FF has lost its ground pin, listed
+# in the manifest with its own hash, so that only the supply check can refuse it
+define views_case
+python3 tests/cases/model_without_ground.py $(VIEWS_BUILD) $(VIEWS_CASES_DIR)/no_ground $(TOP)_shift_FF.lib
+@if ( $(call check_views_in,$(VIEWS_CASES_DIR)/no_ground) ) > $(VIEWS_CASES_DIR)/no_ground.log 2>&1; then \
+  echo "views_cases: check_views passed a model without its ground pin"; exit 1; fi
+grep '^check_views: FAIL' $(VIEWS_CASES_DIR)/no_ground.log
+grep -q '^check_views: FAIL $(TOP)_shift_FF.lib: .*VSS' $(VIEWS_CASES_DIR)/no_ground.log
+test "$$(grep -c '^check_views: FAIL [^,]' $(VIEWS_CASES_DIR)/no_ground.log)" = 1
+@echo "views_cases: the model without its ground pin refused"
+endef
