@@ -50,6 +50,7 @@ endef
 include tools/flow.mk
 -include tools/sim.mk
 include tools/scan.mk
+include tools/sdc.mk
 include tools/views.mk
 include model/model.mk
 
@@ -92,19 +93,26 @@ clean:
 	rm -rf $(FLOW_BUILD) build/signoff/$(TOP)-*.early
 
 # Sign-off from a clean build: the flow to GDS, the sign-off command on the
-# func and shift variants one after the other, then the project's own checks.
-# Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check_clock check_cells check_floorplan xcheck scan_final check_views
+# func and shift variants side by side, each recorded, and the project's own
+# checks while they run. Every step runs, and the target fails at the end if
+# any of them failed or a variant ended other than SIGNOFF PASS.
+SIGNOFF_JOBS ?= 7
+OWN_CHECKS := check_clock check_cells check_floorplan xcheck check_views check_sdc scan_final
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	@status=0; \
+	@mkdir -p build/signoff; status=0; pids=""; \
 	for variant in func shift; do \
-	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D variant=$$variant --out build/signoff/full_$$variant || status=1; \
+	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D variant=$$variant --record --out build/signoff/full_$$variant \
+	    > build/signoff/full_$$variant.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in func shift; do \
+	  verdict=$$(tail -n 1 build/signoff/full_$$variant.log); echo "signoff $$variant: $$verdict"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
 	done; \
 	exit $$status
 

@@ -65,6 +65,82 @@ flop (ASAP7 scan flops have only an inverting output) and the lockup latches,
 is a hand-off view. The SRAMs are not on the chains and are disabled during
 shift.
 
+Constraints for the chip
+========================
+
+Our constraint files in ``constraints/`` source one another and a script of
+our sign-off installation, and they set every port budget against the
+clock's arrival at the register nearest the mean arrival of its tree, which
+only the routed tree decides. A chip timer can read none of that. So
+``make handoff_sdc`` writes one self-contained file for each mode and corner
+into ``build/views``, named ``viola_hpr_<mode>_<corner>.sdc`` (func, shift and
+capture at SS, TT and FF). Each file holds standard SDC commands alone, keeps
+the comments and reasons of our files, and is read with the routed netlist
+and the same corner's SPEF. Its first line names the script, the constraint
+files and the routed database (by the sha256 of ``route.odb``) that it was
+written from.
+
+======= ======================================================================
+mode    the file holds
+======= ======================================================================
+func    ``test_mode`` and ``scan_en`` low, ``clk`` (689.7 ps) and ``hclk``
+        (2 ns) with their uncertainties, the budgets of the request, reply,
+        AHB and scan ports, and the bounds between the two clocks and on the
+        reset inputs
+capture ``test_mode`` high, ``scan_en`` low and both resets held inactive,
+        with the clocks and budgets of func
+shift   both test pins high and both resets held inactive, the four scan
+        clocks (10 ns, a quarter period apart) and a 4 ns budget at every
+        port against the scan clock of the unit behind it
+======= ======================================================================
+
+Every file also holds the derates (5%, and 10% on the SRAMs), the driving
+cells and loads, and ``set_propagated_clock`` on all clocks, since the budgets
+count on the block's own tree.
+
+In the generated files the clock's arrival at the reference register is a
+number. It is added to each input delay and taken off each output delay, the
+late arrival for setup at an input and for hold at an output, and the early
+one otherwise. The request inputs' setup budget of 276 ps, for example,
+becomes 602.13 ps at SS, where ``clk`` reaches its reference register 326.13 ps
+late. The arrivals differ with the corner, so the three files of a mode
+differ only in their budgets. Each file names its reference registers in a
+comment, and on route-02 the arrivals are (early and late, in ps):
+
+=========== ================ ================ ================
+clock       SS               TT               FF
+=========== ================ ================ ================
+clk         281.39, 326.13   214.66, 251.78   181.06, 210.70
+hclk        157.22, 183.54   122.74, 142.33   104.15, 120.37
+scan_clk0   312.49, 365.16   229.60, 267.37   185.22, 214.22
+scan_clk1   309.90, 363.77   229.55, 266.50   185.60, 214.01
+scan_clk2   298.54, 350.43   219.39, 257.94   178.10, 206.51
+scan_clk3   347.81, 401.18   252.10, 291.37   200.74, 231.89
+=========== ================ ================ ================
+
+At an output our timer also credits each path with the part of the tree that
+its launching register shares with the reference register, as it removes
+clock reconvergence pessimism. That credit changes from path to path, and a
+number cannot carry it, so each output gets the credit of its own worst path
+(on route-02 from 4 to 44 ps). Its worst slack is then the one that our files
+give, and no path through it comes out below that. Where some outputs of an
+interface have another credit than the rest, they follow the interface's line
+with lines of their own.
+
+The driving cells (``BUFx4_ASAP7_75t_R`` at every input) and the loads of
+4 to 8 fF are those the block was closed with. The chip replaces them with its
+own drivers and wires, and where it times the block in place, it replaces the
+budgets with its own paths as well.
+
+``make check_sdc`` times the routed netlist with the SS and FF parasitics,
+once under each generated file and once, in a session of its own, under our
+constraint files. It fails unless the worst slack of every port group
+(requests, replies, AHB and scan, inputs and outputs apart, setup at SS and
+hold at FF) agrees within 1 ps, or neither file gives the group a constrained
+path. It must also refuse a copy of the func SS file in which the request
+inputs' setup budget is 10 ps later, and for that group alone. On route-02
+every group agrees within 0.01 ps.
+
 Hand-off views
 ==============
 

@@ -1,4 +1,4 @@
-# Hand-off views of the routed block: the LEF abstract, or one corner's SPEF and Liberty model
+# Hand-off views of the routed block: the LEF abstract, or one corner's SPEF with its func or shift model
 
 source flow/settings.tcl
 set view $::env(VIEW)
@@ -107,21 +107,49 @@ if {$view eq "lef"} {
 # One corner a session
 # With several corners loaded, a fast model can take the slow clock-to-output,
 # which hides hold misses at the chip.
-read_views $view
+set corner $::env(VIEW_CORNER)
+read_views $corner
 read_db $build_dir/route/route.odb
 
 # Parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/${design}_$view.spef
-read_spef $out_dir/${design}_$view.spef
+# The func session extracts and writes the corner's SPEF, and the shift
+# session reads it back, so that both models time the same wires.
+set spef $out_dir/${design}_$corner.spef
+if {$view eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
 
-# Functional constraints after the tree
+# Constraints of the mode after the tree
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Timing model
-write_timing_model -library_name ${design}_$view $out_dir/${design}_$view.lib
-puts "views: ${design}_$view.lib and ${design}_$view.spef"
+# Scan clocks and scan port slack for the shift protocol
+if {$view eq "shift"} {
+    set clocks [open $work_dir/shift_${corner}_clocks.tsv w]
+    puts $clocks [join {clock period rise fall} \t]
+    foreach clock [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]] {
+        set times [concat [get_property [get_clocks $clock] period] \
+            [lmap edge [[get_clocks $clock] waveform] { sta::time_sta_ui $edge }]]
+        puts $clocks [join [concat $clock [lmap time $times { format %.3f $time }]] \t]
+    }
+    close $clocks
+    foreach {ports direction} {scan_in* -from scan_out* -to} {
+        foreach check {max min} {
+            set slacks [lmap path [find_timing_paths $direction [get_ports $ports] -path_delay $check -group_path_count 1000] {
+                get_property $path slack
+            }]
+            puts "views: shift $corner [string trimright $ports *] [dict get {max setup min hold} $check] slack\
+                [format %.1f [tcl::mathfunc::min {*}$slacks]] ps"
+        }
+    }
+}
+
+# Timing model, without supply pins, which are added afterwards
+set model ${design}[expr {$view eq "shift" ? "_shift" : ""}]_$corner
+write_timing_model -library_name $model $work_dir/${view}_$corner.lib
+puts "views: $model in ${view}_$corner.lib[expr {$view eq "func" ? ", ${design}_$corner.spef" : ""}]"

@@ -1,67 +1,38 @@
-# Reads the hand-off views back and holds their pins and clock-to-output to the routed netlist
+# Reads the views of the block back: the netlist, the LEF abstract, the chain map,
+# the GDS and the manifest. The Liberty models are read in scripts/check_view_models.tcl.
 
+source [file dirname [info script]]/views_common.tcl
 set dir $::env(VIEWS_BUILD)
 set top $::env(VIEWS_TOP)
-set corners $::env(VIEWS_CORNERS)
 set tech_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-set failures 0
+set chain_count 32
+set chains_per_phase 8
 
-proc fail {message} {
-    puts "check_views: FAIL $message"
-    incr ::failures
-}
+set chain_map $dir/${top}_chains.tsv
+set chain_summary $dir/${top}_chains.txt
+set manifest $dir/MANIFEST.tsv
+set views [list $dir/$top.v $dir/$top.lef $dir/$top.gds $chain_map $chain_summary]
+require_files [concat $views $manifest]
 
-foreach file [concat $dir/$top.v $dir/$top.lef [lmap corner $corners { set _ $dir/${top}_$corner.lib }]] {
-    if {![file exists $file]} {
-        puts "check_views: FAIL, no file $file"
-        exit 1
-    }
-}
-
-# Ports of the netlist, bit by bit
-set ports [dict create]
-set declarations {}
+# Ports of the netlist, and its scan flops and lockup latches
+set ports [port_bits [netlist_declarations $dir/$top.v]]
+set scan_cells [dict create]
+set scan_flops 0
 set netlist [open $dir/$top.v]
 while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*wire\s} $line]} {
-        break
-    }
-    if {![regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+);} $line -> direction msb lsb name]} {
-        continue
-    }
-    lappend declarations [list $direction $msb $lsb $name]
-    if {$msb eq ""} {
-        dict set ports $name $direction
-        continue
-    }
-    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-        dict set ports "$name\[$bit\]" $direction
+    if {[regexp {^\s+((?:SDF|DLL)\w*)\s+\\?(\S+)\s+\(} $line -> cell name]} {
+        dict set scan_cells $name $cell
+        if {[string match SDF* $cell]} {
+            incr scan_flops
+        }
     }
 }
 close $netlist
 set outputs [lsort [dict keys [dict filter $ports value output]]]
-puts "check_views: netlist $top has [dict size $ports] port bits, [llength $outputs] of them outputs"
-if {![dict size $ports]} {
-    fail "no ports found in $dir/$top.v"
-}
-
-# Pins of a view (a dict of name and direction) against the netlist
-proc compare_pins {view view_pins} {
-    set missing {}
-    set turned {}
-    dict for {name direction} $::ports {
-        if {![dict exists $view_pins $name]} {
-            lappend missing $name
-        } elseif {[string tolower [dict get $view_pins $name]] ne $direction} {
-            lappend turned $name
-        }
-    }
-    set extra [lmap name [dict keys $view_pins] { if {[dict exists $::ports $name]} continue; set name }]
-    foreach {what names} [list missing $missing "of another direction" $turned "not in the netlist" $extra] {
-        if {[llength $names]} {
-            fail "$view: pins $what ([llength $names]): [lrange $names 0 4]"
-        }
-    }
+puts "check_views: netlist $top has [dict size $ports] port bits, [llength $outputs] of them outputs,\
+    $scan_flops scan flops and [expr {[dict size $scan_cells] - $scan_flops}] lockup latches"
+if {!$scan_flops} {
+    fail "no scan flops found in $dir/$top.v"
 }
 
 # LEF abstract
@@ -92,115 +63,195 @@ set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
 puts "check_views: $top.lef [expr {[$master getWidth] / double($micron)}] x [expr {[$master getHeight] / double($micron)}] um,\
     [dict size $lef_pins] signal pins,\
     supplies [join $supplies {, }], obstructions on $obstructions"
-compare_pins $top.lef $lef_pins
+compare_pins $top.lef $lef_pins $ports
 if {[llength $supplies] < 2} {
     fail "$top.lef: supplies [join $supplies {, }]"
 }
 
-# Liberty models, one corner each
-define_corners {*}$corners
-foreach corner $corners {
-    read_liberty -corner $corner $dir/${top}_$corner.lib
-    set library ${top}_$corner
-    set lib_pins [dict create]
-    foreach pin [get_lib_pins -quiet $library/$top/*] {
-        set name [get_name $pin]
-        # Bus ports come with their bits, which are the ones compared.
-        if {[string first {[} $name] < 0 && ![dict exists $ports $name]} {
-            set bits [get_lib_pins -quiet "$library/$top/$name\[*\]"]
-            if {[llength $bits]} {
-                continue
-            }
-        }
-        dict set lib_pins $name [get_property $pin direction]
-    }
-    puts "check_views: ${top}_$corner.lib [dict size $lib_pins] pins"
-    compare_pins ${top}_$corner.lib $lib_pins
+# Chain map against the netlist
+set columns {chain phase position instance cell polarity lockup}
+set map [open $chain_map]
+set header [split [gets $map] \t]
+if {$header ne $columns} {
+    fail "[file tail $chain_map]: header {$header}, not {$columns}"
 }
-
-# The block alone under a top of the same ports
-file mkdir $dir/work
-set wrapper $dir/work/check_views_top.v
-set file [open $wrapper w]
-puts $file "module check_views_top ([join [lmap declaration $declarations { lindex $declaration 3 }] {, }]);"
-foreach declaration $declarations {
-    lassign $declaration direction msb lsb name
-    puts $file "  $direction [expr {$msb eq {} ? {} : "\[$msb:$lsb\] "}]$name;"
-}
-puts $file "  $top block ([join [lmap declaration $declarations { set name [lindex $declaration 3]; set _ ".$name\($name\)" }] {, }]);"
-puts $file "endmodule"
-close $file
-read_verilog $wrapper
-link_design check_views_top
-
-# Clock-to-output at each corner
-# Arrivals count from the clock port through the block's own tree, so the
-# clocks are propagated. Their periods do not matter here.
-foreach clock {clk hclk} {
-    create_clock -name $clock -period 1000 [get_ports $clock]
-}
-set_propagated_clock [all_clocks]
-set arrival [dict create]
-foreach corner $corners {
-    foreach name $outputs {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 2 [get_ports $name]]
-        set times {}
-        foreach line [split $text \n] {
-            if {[string match (* $line]} {
-                lappend times {*}[regexp -all -inline -- {-?[0-9.]+:-?[0-9.]+} $line]
-            }
-        }
-        if {![llength $times]} {
-            fail "${top}_$corner.lib: no clock reaches $name"
-            continue
-        }
-        set early [tcl::mathfunc::min {*}[lmap pair $times { lindex [split $pair :] 0 }]]
-        set late [tcl::mathfunc::max {*}[lmap pair $times { lindex [split $pair :] 1 }]]
-        dict set arrival $corner $name [list $early $late]
-    }
-}
-
-# Each corner slower than every later one, early and late, at every output
-set index 0
-foreach slow $corners {
-    incr index
-    foreach fast [lrange $corners $index end] {
-        set not_slower {}
-        foreach name $outputs {
-            if {![dict exists $arrival $slow $name] || ![dict exists $arrival $fast $name]} {
-                continue
-            }
-            lassign [dict get $arrival $slow $name] slow_early slow_late
-            lassign [dict get $arrival $fast $name] fast_early fast_late
-            if {$slow_early <= $fast_early || $slow_late <= $fast_late} {
-                lappend not_slower "$name ($slow_early:$slow_late against $fast_early:$fast_late)"
-            }
-        }
-        if {[llength $not_slower]} {
-            fail "clock-to-output at $slow is not above $fast at [llength $not_slower] outputs, such as [lrange $not_slower 0 1]"
-        }
-    }
-}
-
-# Figures
-foreach corner $corners {
-    if {![dict exists $arrival $corner]} {
+set chains [dict create]
+set listed [dict create]
+set unknown {}
+set changed {}
+set unparsed 0
+while {[gets $map line] >= 0} {
+    set row [split $line \t]
+    if {[llength $row] != 7 || ![string is integer -strict [lindex $row 0]]} {
+        incr unparsed
         continue
     }
-    set pairs [dict values [dict get $arrival $corner]]
-    set early [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]]
-    set late [tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]]
-    set samples {}
-    foreach name {req0_ready rsp0_valid ahb_hreadyout} {
-        if {[dict exists $arrival $corner $name]} {
-            lappend samples "$name [join [dict get $arrival $corner $name] :]"
-        }
+    lassign $row chain phase position instance cell polarity lockup
+    dict lappend chains $chain $row
+    if {$cell eq "port"} {
+        continue
     }
-    puts "check_views: $corner clock-to-output early $early to late $late ps; [join $samples {, }]"
+    set name [string map {\\ {}} $instance]
+    dict incr listed $name
+    if {![dict exists $scan_cells $name]} {
+        lappend unknown $name
+    } elseif {[dict get $scan_cells $name] ne $cell || ($lockup eq "yes") != [string match DLL* $cell]} {
+        lappend changed "$name ($cell, lockup $lockup, in the netlist [dict get $scan_cells $name])"
+    }
+}
+close $map
+if {$unparsed} {
+    fail "[file tail $chain_map]: $unparsed lines not parsed"
+}
+if {[llength $unknown]} {
+    fail "[file tail $chain_map]: [llength $unknown] instances not in the netlist, such as [lrange $unknown 0 2]"
+}
+if {[llength $changed]} {
+    fail "[file tail $chain_map]: [llength $changed] instances of another cell, such as [lrange $changed 0 1]"
+}
+set twice [dict keys [dict filter $listed script {name count} { expr {$count > 1} }]]
+set unlisted [lmap name [dict keys $scan_cells] { if {[dict exists $listed $name]} continue; set name }]
+if {[llength $twice] || [llength $unlisted]} {
+    fail "[file tail $chain_map]: [llength $twice] instances listed twice, [llength $unlisted] scan cells of the netlist\
+        not listed, such as [lrange [concat $twice $unlisted] 0 2]"
 }
 
-if {$failures} {
-    puts "check_views: FAIL, [expr {$failures == 1 ? "one finding" : "$failures findings"}]"
-    exit 1
+# Chain ends and lengths
+set lengths [dict create]
+set chain_ends [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set rows [expr {[dict exists $chains $chain] ? [dict get $chains $chain] : {}}]
+    set flops [lmap row $rows { if {[lindex $row 4] eq "port" || [lindex $row 6] eq "yes"} continue; set row }]
+    set phase [expr {$chain / $chains_per_phase}]
+    if {[llength $flops] == 0 || [lrange [lindex $rows 0] 1 4] ne [list $phase 0 "scan_in\[$chain\]" port]
+        || [lrange [lindex $rows end] 3 4] ne [list "scan_out\[$chain\]" port] || [lindex $rows end 1] != $phase} {
+        fail "[file tail $chain_map]: chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\] on phase $phase"
+        continue
+    }
+    dict set lengths $chain [llength $flops]
+    dict set chain_ends $chain [list [lindex $flops 0 1] [lindex $flops end 1] [lindex $rows end 5]]
 }
-puts "check_views: PASS"
+set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
+set lockups 0
+dict for {chain rows} $chains {
+    incr lockups [llength [lsearch -all -index 6 $rows yes]]
+}
+set sorted [lsort -integer [dict values $lengths]]
+puts "check_views: [file tail $chain_map] [dict size $lengths] chains, $total flops, $lockups lockup latches,\
+    lengths [lindex $sorted 0] to [lindex $sorted end]"
+if {[dict size $chains] != $chain_count || $total != $scan_flops} {
+    fail "[file tail $chain_map]: [dict size $chains] chains with $total flops, the netlist $scan_flops scan flops"
+}
+
+# Chain summary against the map
+set summary [open $chain_summary]
+set summary_rows 0
+while {[gets $summary line] >= 0} {
+    if {![regexp {^\s+(\d+)\s+(\d+)\s+scan_clk(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)\s+(true|inverted)\s+(.*)$} $line \
+        -> chain phase clock in out length polarity latches]} {
+        continue
+    }
+    incr summary_rows
+    set expected {}
+    if {[dict exists $chains $chain]} {
+        foreach row [dict get $chains $chain] {
+            lassign $row - latch_phase position instance - - lockup
+            if {$lockup eq "yes"} {
+                lappend expected "$instance after flop $position (scan_clk$latch_phase)"
+            }
+        }
+    }
+    if {![dict exists $lengths $chain] || $phase != $chain / $chains_per_phase || $clock != $phase || $in != $chain || $out != $chain
+        || $length != [dict get $lengths $chain] || $polarity ne [lindex [dict get $chain_ends $chain] 2]
+        || $latches ne [expr {[llength $expected] ? [join $expected {; }] : "none"}]} {
+        fail "[file tail $chain_summary]: chain $chain reads {[string trim $line]}, unlike the map"
+    }
+}
+close $summary
+puts "check_views: [file tail $chain_summary] $summary_rows chain lines"
+if {$summary_rows != $chain_count} {
+    fail "[file tail $chain_summary]: $summary_rows chain lines, not $chain_count"
+}
+
+# GDS top cell and size against the LEF, read in KLayout
+set status [catch {exec $::env(VIEWS_KLAYOUT) -zz -rd gds=$dir/$top.gds -rd lef=$dir/$top.lef -rd top=$top \
+    -r [file dirname [info script]]/check_gds.py 2>@1} text]
+set lines [lmap line [split $text \n] { if {![string match check_views:* $line]} continue; set line }]
+foreach line $lines {
+    if {[string match "check_views: FAIL *" $line]} {
+        incr failures
+    }
+    puts $line
+}
+if {$status && ![llength [lsearch -all $lines "check_views: FAIL *"]]} {
+    fail "the GDS check stopped: [lindex [split $text \n] end]"
+}
+
+# Manifest
+# Every file of the folder but the work area is listed, and every listed file
+# has the size and sha256 given.
+set listed_files [dict create]
+set commit ""
+set file [open $manifest]
+set header_seen 0
+while {[gets $file line] >= 0} {
+    if {[string match #* $line]} {
+        regexp {commit ([0-9a-f]{40})} $line -> commit
+        continue
+    }
+    set fields [split $line \t]
+    if {!$header_seen} {
+        set header_seen [expr {$fields eq {file view bytes sha256}}]
+        if {!$header_seen} {
+            fail "[file tail $manifest]: header {$fields}"
+        }
+        continue
+    }
+    if {[llength $fields] != 4 || ![regexp {^[0-9a-f]{64}$} [lindex $fields 3]]} {
+        fail "[file tail $manifest]: line not parsed: $line"
+        continue
+    }
+    dict set listed_files [lindex $fields 0] [list [lindex $fields 2] [lindex $fields 3]]
+}
+close $file
+if {$commit eq ""} {
+    fail "[file tail $manifest]: no commit"
+}
+# Files of the folder outside the work area
+proc folder_files {folder prefix} {
+    set found {}
+    foreach path [glob -nocomplain -directory $folder *] {
+        set name $prefix[file tail $path]
+        if {[file isdirectory $path]} {
+            if {$name ne "work"} {
+                lappend found {*}[folder_files $path $name/]
+            }
+        } elseif {$name ne "MANIFEST.tsv"} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+set present [folder_files $dir ""]
+set unlisted [lmap name $present { if {[dict exists $listed_files $name]} continue; set name }]
+set missing [lmap name [concat [lmap view $views { file tail $view }] [dict keys $listed_files]] { if {$name in $present} continue; set name }]
+set mismatched {}
+dict for {name entry} $listed_files {
+    if {$name ni $present} {
+        continue
+    }
+    lassign $entry bytes sha
+    set found [lindex [exec sha256sum $dir/$name] 0]
+    if {[file size $dir/$name] != $bytes || $found ne $sha} {
+        lappend mismatched "$name ([file size $dir/$name] bytes, sha256 [string range $found 0 11])"
+    }
+}
+puts "check_views: [file tail $manifest] [dict size $listed_files] files at commit [string range $commit 0 11],\
+    [expr {[dict size $listed_files] - [llength $mismatched]}] of them as listed"
+foreach {what names} [list "not listed" $unlisted "listed or needed but absent" $missing "other than listed" $mismatched] {
+    if {[llength $names]} {
+        fail "[file tail $manifest]: files $what ([llength $names]): [lrange $names 0 4]"
+    }
+}
+
+verdict "views of the block"
