@@ -117,11 +117,60 @@ The simulation runs the clock tree at zero delay, so each register gets
 behind more clock buffers than its neighbour could take the value that the
 neighbour launched on the same edge.
 
-``make scan_cases`` shows that both checks refuse a bad input. One map gets
+The same simulation measures how often the scan flops toggle in shift, which
+is what the shift power depends on. It counts the output changes of every
+scan flop and lockup latch over 256 shift cycles, from 1 ns before the first
+rising edge of ``scan_clk0`` after the longest chain (lockup latch included)
+is full. A flop that shifts random data toggles in about half of the cycles.
+The simulation fails unless the mean over the scan flops lies between 0.40
+and 0.60 per shift cycle and every scan flop toggles at least once. The
+lockup latches are reported apart and are not bounded. On the routed netlist
+the mean is 0.500 and the lowest flop toggles in 0.402 of the cycles.
+
+``make scan_cases`` shows that both checks refuse bad inputs. One map gets
 a 0 to 3 crossing, written by ``tests/cases/chain_crossing_0_3.py``, and the
 chain check must fail on it with ``crossings``. One netlist copy has two
 chain links swapped, written by ``tests/cases/swapped_links.py``, and the
-shift simulation must fail on both chains.
+shift simulation must fail on both chains. In another copy the first flop of
+chain 13 takes its scan input from a tie low
+(``tests/cases/tied_scan_in.py``), so the chain's flops never toggle, and the
+shift simulation must fail on the toggle count.
 
 A later stage is checked the same way, with ``SCAN_DB``, ``SCAN_DEF`` and
 ``CHAIN_MAP`` pointing at its database, DEF and a map of its own.
+
+Shift power window
+==================
+
+The shift power is measured on the testbench's ``shift`` run, between the
+two times that it prints as ``FIGURE shift_power_start_ns`` and
+``FIGURE shift_power_end_ns``. After its functional part, the run waits for
+the next whole microsecond and then shifts random data into all 32 chains.
+The load takes 1100 shift cycles, well above the longest chain (988 flops, or
+987 and a lockup latch), so that a restitched layout still fits. The window
+then spans 256 shift cycles. It opens 1 ns before the first rising edge of
+``scan_clk0`` after the load, when all four phases are shifting, so each
+phase has exactly 256 rising edges inside it.
+
+==================== ======= ================================================
+figure               ns      moment
+==================== ======= ================================================
+shift_start_ns       8000.0  first rising edge of ``scan_clk0``
+shift_power_start_ns 18999.0 1 ns before the first rising edge after the load
+shift_power_end_ns   21559.0 256 shift cycles later
+shift_end_ns         21567.5 end of the last ``scan_clk3`` cycle
+==================== ======= ================================================
+
+The functional part takes the same clock cycles on the RTL and on every
+netlist, and the start is rounded up to a whole microsecond, so these times
+are the same on all of them. The run shifts 1356 cycles by default. The
+plusarg ``+shift_cycles=N`` makes it longer, and a shorter value is an error.
+
+On a netlist with stitched chains, the run records the bits that it drives
+into each chain and the ``scan_out`` bit at every falling edge of the chain's
+own phase. It then looks for the delay at which ``scan_out`` repeats
+``scan_in`` over the window, in either polarity, which is the chain's flop
+count. The run fails if a chain shows no such delay or a delay longer than
+the load. On the routed netlist all 32 chains return their bits 987 or 988
+cycles later. The RTL ties ``scan_out`` low, so there the run says that it
+skips the check.

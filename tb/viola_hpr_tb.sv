@@ -34,6 +34,12 @@ module viola_hpr_tb;
   localparam int HOST_GRANT_BOUND_CLK = 40;
   localparam int HOST_GRANT_BOUND_HCLK = 8;
 
+  // Scan shift. Every chain must be full before the power window opens. The
+  // longest chain holds 988 flops, and the load leaves room for restitching.
+  localparam int SHIFT_LOAD_CYCLES = 1100;
+  localparam int SHIFT_WINDOW_CYCLES = 256;
+  localparam real SHIFT_GRID_NS = 1000.0;
+
   // Run settings. The clock periods start at zero so that the clock
   // processes wait for them, even when a simulator fills variables at random.
   string test_name;

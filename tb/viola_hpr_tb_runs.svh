@@ -1815,17 +1815,102 @@
                                  when, req_ready, rsp_valid, ahb_hreadyout, ahb_hresp, ready, valid, hready));
   endtask
 
+  // Chain streams of the shift. Bit 0 of shift_sent is the scan_in value
+  // taken at the first rising edge and bit c + 1 the one driven in cycle c.
+  // shift_seen holds scan_out at the falling edges of the window's cycles.
+  bit [SHIFT_LOAD_CYCLES + SHIFT_WINDOW_CYCLES:0] shift_sent [32];
+  bit [SHIFT_WINDOW_CYCLES-1:0] shift_seen [32];
+  bit [31:0] shift_seen_unknown;
+  bit shift_out_high;
+
   // One scan clock, 10 ns, rising 2.5 ns after the previous phase. Its
   // eight chain inputs change on its falling edge.
   task automatic scan_phase(int phase, int cycles);
+    int window;
     #(2.5 * phase);
-    repeat (cycles) begin
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_clk[phase] = 1'b1;
       #(5.0);
       scan_clk[phase] = 1'b0;
+      window = cycle - SHIFT_LOAD_CYCLES;
+      for (int chain = 8 * phase; chain < 8 * phase + 8; chain++) begin
+        if (scan_out[chain] !== 1'b0)
+          shift_out_high = 1;
+        if (window >= 0 && window < SHIFT_WINDOW_CYCLES) begin
+          shift_seen[chain][window] = (scan_out[chain] === 1'b1);
+          if ($isunknown(scan_out[chain]))
+            shift_seen_unknown[chain] = 1;
+        end
+      end
       scan_in[8 * phase +: 8] = 8'(test_random.next32());
+      if (cycle < SHIFT_LOAD_CYCLES + SHIFT_WINDOW_CYCLES)
+        for (int chain = 8 * phase; chain < 8 * phase + 8; chain++)
+          shift_sent[chain][cycle + 1] = scan_in[chain];
       #(5.0);
     end
+  endtask
+
+  // Shift cycles from scan_in to scan_out of a chain, the smallest delay at
+  // which scan_out repeats scan_in over the window in either polarity, or 0.
+  // Delays past the load are compared over the part of the window that they
+  // reach, at least half of it.
+  function automatic int chain_delay(int chain, output bit inverted);
+    bit [SHIFT_WINDOW_CYCLES-1:0] expected;
+    bit [SHIFT_WINDOW_CYCLES-1:0] compared;
+    int first;
+    inverted = 0;
+    for (int delay = 1; delay <= SHIFT_LOAD_CYCLES + SHIFT_WINDOW_CYCLES / 2; delay++) begin
+      first = SHIFT_LOAD_CYCLES + 1 - delay;
+      if (first >= 0) begin
+        expected = SHIFT_WINDOW_CYCLES'(shift_sent[chain] >> first);
+        compared = '1;
+      end else begin
+        expected = SHIFT_WINDOW_CYCLES'(shift_sent[chain]) << -first;
+        compared = {SHIFT_WINDOW_CYCLES{1'b1}} << -first;
+      end
+      if (((expected ^ shift_seen[chain]) & compared) == '0)
+        return delay;
+      if (((~expected ^ shift_seen[chain]) & compared) == '0) begin
+        inverted = 1;
+        return delay;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Each chain must be full of scan_in data when the power window opens
+  task automatic check_chain_delays();
+    int delay;
+    int shortest;
+    int longest;
+    int found;
+    int inverted_chains;
+    bit inverted;
+    shortest = 0;
+    longest = 0;
+    found = 0;
+    inverted_chains = 0;
+    for (int chain = 0; chain < 32; chain++) begin
+      delay = chain_delay(chain, inverted);
+      if (shift_seen_unknown[chain])
+        bench_log::error($sformatf("shift: scan_out[%0d] is unknown in the power window", chain));
+      if (delay == 0) begin
+        bench_log::error($sformatf("shift: scan_out[%0d] does not repeat scan_in[%0d] over the power window", chain,
+                                   chain));
+      end else begin
+        found++;
+        inverted_chains += inverted;
+        if (delay > longest)
+          longest = delay;
+        if (shortest == 0 || delay < shortest)
+          shortest = delay;
+        if (delay > SHIFT_LOAD_CYCLES)
+          bench_log::error($sformatf("shift: chain %0d returns scan_in %0d cycles later, past the load of %0d cycles",
+                                     chain, delay, SHIFT_LOAD_CYCLES));
+      end
+    end
+    $display("shift: %0d of 32 chains return scan_in over the power window, %0d inverted, %0d to %0d cycles later, load %0d cycles",
+             found, inverted_chains, shortest, longest, SHIFT_LOAD_CYCLES);
   endtask
 
   // The test controller stops the clocks while test_mode and scan_en change.
@@ -2009,6 +2094,8 @@
     int shift_cycles;
     realtime shift_start;
     realtime shift_end;
+    realtime power_start;
+    realtime power_end;
     bit chains_stitched;
 
     bring_up();
@@ -2068,10 +2155,35 @@
     rst_n = 1'b1;
     hresetn = 1'b1;
     #(2.0);
-    shift_cycles = 300;
+
+    // Shift with random data from a whole microsecond on, so that the power
+    // window lies at the same times on the RTL and on every netlist. The
+    // window opens 1 ns before the first rising edge after the load, when all
+    // four phases shift, and spans whole cycles of each.
+    shift_cycles = SHIFT_LOAD_CYCLES + SHIFT_WINDOW_CYCLES;
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
+    if (shift_cycles < SHIFT_LOAD_CYCLES + SHIFT_WINDOW_CYCLES) begin
+      bench_log::error($sformatf("shift: +shift_cycles=%0d is shorter than the load and power window, %0d cycles",
+                                 shift_cycles, SHIFT_LOAD_CYCLES + SHIFT_WINDOW_CYCLES));
+      shift_cycles = SHIFT_LOAD_CYCLES + SHIFT_WINDOW_CYCLES;
+    end
+    scan_in = test_random.next32();
+    shift_out_high = 0;
+    shift_seen_unknown = '0;
+    for (int chain = 0; chain < 32; chain++) begin
+      shift_sent[chain] = '0;
+      shift_sent[chain][0] = scan_in[chain];
+      shift_seen[chain] = '0;
+    end
+    #(SHIFT_GRID_NS * $ceil($realtime / SHIFT_GRID_NS) - $realtime);
     shift_start = $realtime;
+    power_start = shift_start + 10.0 * SHIFT_LOAD_CYCLES - 1.0;
+    power_end = power_start + 10.0 * SHIFT_WINDOW_CYCLES;
     $display("FIGURE shift_start_ns %0.1f", shift_start);
+    $display("FIGURE shift_power_start_ns %0.1f", power_start);
+    $display("FIGURE shift_power_end_ns %0.1f", power_end);
+    $display("shift: %0d cycles, power window of %0d cycles after a load of %0d", shift_cycles, SHIFT_WINDOW_CYCLES,
+             SHIFT_LOAD_CYCLES);
     fork
       scan_phase(0, shift_cycles);
       scan_phase(1, shift_cycles);
@@ -2080,6 +2192,10 @@
     join
     shift_end = $realtime;
     $display("FIGURE shift_end_ns %0.1f", shift_end);
+    if (chains_stitched || shift_out_high)
+      check_chain_delays();
+    else
+      $display("shift: scan_out stayed low, as in the RTL without chains, so the chain delays are not checked");
     scan_in = '0;
     #(2.0);
     scan_en = 1'b0;
