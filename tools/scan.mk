@@ -58,12 +58,19 @@ scan_cases: $(CHAIN_MAP) $(SCAN_NETLIST)
 	  echo "scan_cases: the shift simulation passed swapped links"; exit 1; fi
 	grep 'SCAN FAIL' $(SCAN_CASES_DIR)/swapped/shift.log
 	grep 'wrong$$' $(SCAN_CASES_DIR)/swapped/shift.log | grep -v ' 0 wrong'
-	@echo "scan_cases: both bad inputs refused"
+	python3 tests/cases/tied_scan_in.py $(CHAIN_MAP) $(SCAN_NETLIST) $(SCAN_CASES_DIR)/tied.v
+	@if $(call shift_sim,$(CHAIN_MAP),$(SCAN_CASES_DIR)/tied.v,$(SCAN_CASES_DIR)/tied) \
+	    > $(SCAN_CASES_DIR)/tied.log 2>&1; then \
+	  echo "scan_cases: the shift simulation passed a chain with its scan input tied"; exit 1; fi
+	grep 'SCAN FAIL: the scan flops toggle' $(SCAN_CASES_DIR)/tied/shift.log
+	grep '^toggles: scan flops' $(SCAN_CASES_DIR)/tied/shift.log | grep -v 'never toggled 0$$'
+	@echo "scan_cases: all three bad inputs refused"
 
 # The shift simulation and chain check on the routed netlist, after the tree,
-# hold repair and the ECO, as make signoff runs them
+# hold repair and the ECO, as make signoff runs them. They read the chain map
+# and netlist of the hand-off views, which tools/views.mk adds as prerequisites.
 SCAN_FINAL_DIR ?= $(FLOW_BUILD)/scan_final
 .PHONY: scan_final
 scan_final: $(ROUTE_DEF)
 	$(MAKE) check_chains scan_sim SCAN_DB=$(ROUTE_DIR)/route.odb SCAN_DEF=$(ROUTE_DEF) \
-	  CHAIN_MAP=$(SCAN_FINAL_DIR)/chains.tsv SCAN_SIM_DIR=$(SCAN_FINAL_DIR)/sim
+	  CHAIN_MAP=$(VIEWS_CHAIN_MAP) SCAN_NETLIST=$(VIEWS_NETLIST) SCAN_SIM_DIR=$(SCAN_FINAL_DIR)/sim
