@@ -150,7 +150,12 @@ the shift run then passes from three random starts. No whole sign-off run
 has been made with the mended bench.
 
 A run of the shift variant's power and drop alone
-(``--only power,ir``, ``build/signoff/shift_ir``) gave 1.46% on VDD and 1.55% on VSS at 175.7 mW, with half of all flops toggling each shift cycle.
+(``--only power,ir``, ``build/signoff/shift_ir``) gave 1.46% on VDD and 1.55% on VSS at 175.7 mW.
+That is not a shift-mode figure: with no activity window in the limits, the
+shift variant took the functional workload's activity and only swapped in the
+SRAM estimates for shift (214.3 mW less 38.6 mW). The shift-mode figure, with
+every chain shifting random data, is in the closure record
+(``runs/2026-12-26-closure.rst``).
 
 The shift variant's whole run (``signoff run signoff/viola_hpr.toml -j 8 -D
 variant=shift --record --out build/signoff/full_shift``), made with the
