@@ -97,13 +97,15 @@ clean:
 # checks while they run. Every step runs, and the target fails at the end if
 # any of them failed or a variant ended other than SIGNOFF PASS.
 SIGNOFF_JOBS ?= 7
+# A release run adds --release, under which an open item fails.
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check_clock check_cells check_floorplan xcheck check_views check_sdc scan_final
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	@mkdir -p build/signoff; status=0; pids=""; \
 	for variant in func shift; do \
-	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D variant=$$variant --record --out build/signoff/full_$$variant \
+	  signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D variant=$$variant $(SIGNOFF_FLAGS) --out build/signoff/full_$$variant \
 	    > build/signoff/full_$$variant.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
