@@ -114,7 +114,7 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for variant in func shift; do \
 	  verdict=$$(tail -n 1 build/signoff/full_$$variant.log); echo "signoff $$variant: $$verdict"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
 
