@@ -1,5 +1,5 @@
-# Viola-HPR: make synth, equiv, floorplan, pdn, place, cts, route, equiv_route, final, picture, early,
-# early_ir, check_floorplan, check_route, check_clock, check_cells, signoff, clean
+# Viola-HPR: make synth, equiv, floorplan, pdn, place, cts, route, equiv_route, final, picture,
+# floorplan_picture, early, early_ir, check_floorplan, check_route, check_clock, check_cells, signoff, clean
 
 THREADS ?= 8
 DESIGN_JSON ?= design.json
@@ -27,12 +27,14 @@ CTS_DEF := $(CTS_DIR)/cts.def
 ROUTE_DEF := $(ROUTE_DIR)/$(TOP).def
 GDS := $(FINAL_DIR)/$(TOP).gds
 PICTURE := $(FLOW_BUILD)/picture/$(TOP).png
+FLOORPLAN_PICTURE := $(FLOW_BUILD)/picture/$(TOP)_floorplan.png
+PICTURE_DEF ?= $(ROUTE_DEF)
 
 FLOW_SCRIPTS := flow/settings.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth floorplan pdn place cts route final picture early early_ir check_floorplan check_route check_clock check_cells equiv equiv_route signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route final picture floorplan_picture early early_ir check_floorplan check_route check_clock check_cells equiv equiv_route signoff clean FORCE
 all: place
 
 # Content stamps
@@ -66,14 +68,24 @@ equiv: $(FLOW_BUILD)/equiv/equiv.done
 equiv_route: $(FLOW_BUILD)/equiv_route/equiv.done
 
 # Picture of the routed block
-$(FLOW_BUILD)/picture/inputs.sha: $(ROUTE_DEF) FORCE
-	$(call stamp,$@,$(ROUTE_DEF) $(FLOW_SCRIPTS) flow/picture.tcl)
+$(FLOW_BUILD)/picture/inputs.sha: $(PICTURE_DEF) FORCE
+	$(call stamp,$@,$(PICTURE_DEF) $(FLOW_SCRIPTS) flow/picture.tcl)
 
 $(PICTURE): $(FLOW_BUILD)/picture/inputs.sha
-	PICTURE_DEF=$(ROUTE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(RUN) picture $(FLOW_BUILD)/picture/picture.log openroad -exit -no_init flow/picture.tcl
 
 picture: $(PICTURE)
+
+# Floorplan picture: macros, cells, pins and the M8 and M9 straps, without wires
+$(FLOW_BUILD)/picture/floorplan/inputs.sha: $(PICTURE_DEF) FORCE
+	$(call stamp,$@,$(PICTURE_DEF) $(FLOW_SCRIPTS) flow/floorplan_picture.tcl)
+
+$(FLOORPLAN_PICTURE): $(FLOW_BUILD)/picture/floorplan/inputs.sha
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ PICTURE_WORK=$(FLOW_BUILD)/picture/floorplan QT_QPA_PLATFORM=offscreen \
+	$(RUN) floorplan_picture $(FLOW_BUILD)/picture/floorplan/picture.log openroad -exit -no_init flow/floorplan_picture.tcl
+
+floorplan_picture: $(FLOORPLAN_PICTURE)
 
 # Constraints and taps on the placed block
 early: $(PLACE_DEF)
@@ -125,6 +137,9 @@ signoff:
 ci:
 	scripts/ci.sh
 
-# The small layout picture of the README, made from the flow's picture
+# The small layout and floorplan pictures of the README, made from the flow's pictures
 runs/layout.png: $(PICTURE)
 	convert $(PICTURE) -resize 420x -colors 64 -strip $@
+
+runs/floorplan.png: $(FLOORPLAN_PICTURE)
+	convert $(FLOORPLAN_PICTURE) -resize 420x -colors 64 -strip $@

@@ -4,38 +4,220 @@ Integration notes
 
 These notes are for the chip team that places two ``viola_hpr`` blocks beside
 the generator's port parsers and frame editors. The ports and registers are in
-``doc/interface.rst`` and the function in ``doc/spec.rst``.
+``doc/interface.rst`` and the function in ``doc/spec.rst``. Every figure here
+is from the routed layout route-02 and names the run or the view that gave it.
 
 Placement in the chip
 =====================
 
-The block is a rectangle of about 221 x 352 um; the outline follows the
-measured area, and ``build/flow/floorplan`` gives the current one. Requests enter on the
-west edge and replies leave on the east edge, grouped by port from north to
-south in lane order (ports 0 and 1, then 2 and 3). AHB, clocks, resets and
-test pins are on the south edge, with ``clk`` near the middle. Pins are on M4
-(west and east) and M5 (south).
+The block is a rectangle of 221.346 x 351.54 um with its origin at the lower
+left corner, and its core is inset by 2.16 um on every side. Two macro rows
+lie against the north and south edges, each with eight host-state banks and
+one lane's range memory, and the logic and each lane's four tree SRAMs fill
+the band between them. Requests enter on the west edge and replies leave on
+the east edge, grouped by port in lane order from north to south. AHB, clock,
+reset and test pins are on the south edge, in the pin channels of the south
+macro row.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only VDD and VSS, in
-straps that expect the chip's bumps above them: VDD and VSS bumps alternate on
-a 50 um grid, and the block's M9 straps line up under the bump pads at the
-points listed in ``signoff/viola_hpr.sources.toml``. The chip's grid must land
-its bumps on that grid; a shift of the block by a multiple of 50 um in x and y
-keeps them aligned.
+.. image:: ../runs/floorplan.png
+   :width: 240
+   :alt: floorplan of viola_hpr with its pins and its M8 and M9 straps
 
-Clocks and resets
-=================
+The picture (``make runs/floorplan.png``) shows the macros, the placed cells
+and the pins of route-02 without their wires. It draws the M9 straps over the
+west half and the M8 straps over the east half, VDD in red and VSS in blue.
 
-``clk`` must arrive with the parsers' and frame editor's clock, since the port
-budgets assume the block's insertion delay of at most 380 ps. ``hclk`` is
-unrelated to ``clk``. The four scan clocks come from the test controller a
-quarter period apart. The controller stops all clocks while ``scan_en``
-changes, and holds ``test_mode`` and ``scan_en`` low in functional use.
+Pins
+----
 
-Both resets are asynchronous at the pins. Hold ``rst_n`` low for at least 16
-``clk`` cycles and ``hresetn`` for at least 8 ``hclk`` cycles, with the clocks
-running. Either may be used alone; ``doc/interface.rst`` gives what each does
-to the other side.
+Signal pins are 0.024 um wide and reach 0.084 um into the block. They are on
+M4 on the west and east edges and on M5 on the south edge, 0.096 um apart
+within a group except for a few wider gaps on the south edge. Each request
+and reply port starts with ``valid`` and ``ready`` at its north end and runs
+down to data bit 0. The south pins are not in bit order, and the LEF gives the
+place of each. The spans below are in um from the block's origin and were
+read from the LEF view ``build/views/viola_hpr.lef``.
+
+===== ===== ================================================= ===== =====================
+edge  layer pins                                              count span (um)
+===== ===== ================================================= ===== =====================
+west  M4    ``req0_*``                                        162   y 216.192 to 231.672
+west  M4    ``req1_*``                                        162   y 200.640 to 216.120
+west  M4    ``req2_*``                                        162   y 135.360 to 150.840
+west  M4    ``req3_*``                                        162   y 119.808 to 135.288
+east  M4    ``rsp0_*``                                        258   y 216.192 to 240.888
+east  M4    ``rsp1_*``                                        258   y 191.424 to 216.120
+east  M4    ``rsp2_*``                                        258   y 135.360 to 160.056
+east  M4    ``rsp3_*``                                        258   y 110.592 to 135.288
+south M5    ``scan_in[31:29]``                                3     x 44.256 to 44.472
+south M5    ``scan_out[31:0]``                                32    x 51.840 to 55.224
+south M5    ``ahb_haddr``, ``ahb_hrdata[26:0]``,              66    x 92.928 to 102.936
+            ``ahb_hburst`` and ``ahb_hprot``
+south M5    ``clk``, ``hclk``, ``hresetn``, ``rst_n``,        9     x 96.672 to 97.464
+            ``scan_clk0`` to ``scan_clk3`` and ``test_mode``,
+            in this order from west to east
+south M5    ``scan_en``                                       1     x 103.968 to 103.992
+south M5    the other 47 AHB pins                             47    x 141.696 to 149.112
+south M5    ``scan_in[28:0]``                                 29    x 149.184 to 152.664
+===== ===== ================================================= ===== =====================
+
+The south pins use three channels of the south row, between banks 8 and 9
+(x 43.2 to 56.3), 10 and 11 (x 91.9 to 105.0) and 12 and 13 (x 140.7 to
+153.7). The clock and test pins sit among the first AHB group, so ``clk``
+enters near x 96.7, 14 um west of the centre.
+
+Signals use M1 to M7 inside the block, and the LEF closes those layers over
+the whole outline. M8 and M9 carry only VDD and VSS. The LEF gives their
+straps as pin shapes and not as obstructions, so the chip must keep its own
+signals off M8 and M9 above the block, where only 1 um separates the straps.
+
+Power grid and bumps
+====================
+
+The straps on M8 and M9 are 2 um wide and 6 um apart for each net, with 1 um
+between neighbouring VDD and VSS straps, so each net takes a third of both
+layers. M9 runs north to south and M8 west to east. The chip's grid joins them
+at these positions, in um from the block's origin. They come from
+``flow/pdn.tcl`` and the power grid settings in ``flow/settings.tcl`` and were
+read back from the LEF view.
+
+===== ========== ===== ====== ================ ================== ===================
+layer direction  net   straps first strap      last strap         extent
+===== ========== ===== ====== ================ ================== ===================
+M9    vertical   VSS   36     x 3.16 to 5.16   x 213.16 to 215.16 y 3.16 to 347.16
+M9    vertical   VDD   36     x 6.16 to 8.16   x 216.16 to 218.16 y 6.16 to 349.389
+M8    horizontal VSS   58     y 3.16 to 5.16   y 345.16 to 347.16 x 2.888 to 219.186
+M8    horizontal VDD   58     y 6.16 to 8.16   y 348.16 to 350.16 x 3.592 to 218.16
+===== ========== ===== ====== ================ ================== ===================
+
+The grid expects the chip's bumps directly above it. VDD and VSS bumps
+alternate on a 50 um grid, and each bump is a 16 um pad that touches the M9
+straps of its own net along the 16 um that it covers. Over the block the grid
+has 5 columns and 7 rows centred on the outline, at x = 10.673 + 50 i and
+y = 25.77 + 50 j (i from 0 to 4, j from 0 to 6). A bump is VDD where i + j is
+even and VSS where it is odd, so the bump nearest the origin, at
+(10.673, 25.77), is VDD. That makes 18 VDD and 17 VSS bumps, each over two or
+three straps of its net.
+
+Sign-off feeds each rail at points 2 um apart along the strap length under
+each pad, 376 points on VDD and 352 on VSS, as listed in
+``signoff/viola_hpr.sources.toml``. The drop figures below hold only where the
+chip's bumps land on these sites. The chip's bump grid must therefore have a
+VDD bump at (10.673, 25.77) in the block's coordinates. A move of 50 um along
+one axis alone would put VSS bumps on the VDD sites, so the block may move
+along the bump grid only by (50 a, 50 b) um with a + b even, for example
+100 um along one axis or 50 um along both. Any other position needs a new
+drop analysis with the chip's own feed points. The sites and their nets are
+symmetric about both centre lines of the block, so a mirrored block keeps
+them, though its pins then lie on the opposite edge.
+
+Power and drop
+==============
+
+The block runs at 0.70 V at TT, and VDD and VSS carry the same current. Drop
+is static, with ideal supplies at the feed points. The limit is 3% per rail at
+1.25 times peak power, which is 2.4% at the window's own power.
+
+====== ==================================== ======== ======== ================= ================= ======================
+mode   activity window                      power    per rail drop on VDD       drop on VSS       run
+====== ==================================== ======== ======== ================= ================= ======================
+func   bench run ``workload`` from 5243.8   241.2 mW 345 mA   1.63% (11.4 mV)   1.74% (12.2 mV)   route-02, sign-off run
+       to 6623.2 ns, both lanes at full                                                           ``pw_func``
+       rate
+shift  bench run ``shift`` from 18999.0 to  not yet  not yet  not yet measured  not yet measured  a later run of the
+       21559.0 ns, 256 shift cycles with    measured measured                                     shift variant
+       random data in every chain
+====== ==================================== ======== ======== ================= ================= ======================
+
+In the func window the worst VDD drop is at lane 1's level 5 SRAMs (x 45.9, y
+97.6) and the worst VSS drop at lane 0's (x 56.9, y 254.0). Of the 241.2 mW,
+148.6 mW are the SRAMs, whose share is the specification's per-macro estimate
+(2.0, 0.9 and 0.4 mW at full rate for the three sizes, 0.1 mW each in shift),
+so power and drop are estimates. The activity comes from a simulation without
+cell delays, which leaves glitch power out.
+
+The whole sign-off runs of route-02 were made before the power limits named
+these windows, and reported 214.3 mW (``full_func``) and 175.7 mW
+(``full_shift``). In ``full_shift`` the cells drew the same 67.6 mW as in
+``full_func`` and only the SRAMs' share was lower, so its 175.7 mW and its
+drop of 1.46% on VDD and 1.55% on VSS do not describe shifting. The shift row
+above is filled from the first run of the shift variant that counts its
+activity over the shift window.
+
+Clocks
+======
+
+``clk`` must reach the block's registers together with those of the parsers
+and frame editors, so the chip's tree balances its clock at the ``clk`` pin
+against the block's own tree. The port budgets allow that tree at most 380 ps
+of insertion delay and 60 ps of skew at every corner. ``make check_clock``
+reads on route-02, with extracted wires and nominal delays without derates
+(``runs/excerpts/check-clock.txt``):
+
+====== =========== ========= ============= =========
+corner latest (ps) mean (ps) earliest (ps) skew (ps)
+====== =========== ========= ============= =========
+SS     339.2       313.1     284.6         54.6
+TT     260.8       239.5     222.6         38.2
+FF     220.5       200.7     184.3         36.2
+====== =========== ========= ============= =========
+
+Capture mode has the same tree. The timing models also give the trees of
+``clk`` and ``hclk`` as min and max clock tree path arcs, against the slew at
+the pin, so a chip timer can balance on them directly.
+
+``hclk`` is unrelated to ``clk``, and the four scan clocks come from the test
+controller a quarter period apart. Sign-off's clock check gives the mean
+arrival of each clock at its port registers (route-02, sign-off run
+``full_func``):
+
+=========== ======= ======= =======
+clock       SS (ps) TT (ps) FF (ps)
+=========== ======= ======= =======
+clk         305.8   235.7   198.6
+hclk        175.6   137.2   116.7
+scan_clk0   345.3   253.3   203.6
+scan_clk1   343.3   253.0   204.2
+scan_clk2   330.6   243.2   196.0
+scan_clk3   381.4   276.8   220.4
+=========== ======= ======= =======
+
+``scan_clk3`` also shifts the ``hclk`` registers, and it is the latest clock
+of the block. The generated constraints count their port budgets from one
+reference register of each clock instead, whose arrivals are given in
+`Constraints for the chip`_.
+
+Resets
+======
+
+Both resets are asynchronous and active low at the pins, and each enters a
+synchronizer in its own domain. The clocks must run during a reset, and either
+reset may be used alone.
+
+=========== ============== =====================================================================
+reset       minimum length a reset of this domain alone
+=========== ============== =====================================================================
+``rst_n``   16 ``clk``     Empties the core pipeline and its buffers. Requests in flight are
+            cycles         lost without a reply, and so are host updates still in the write
+                           buffers (at most one per bank). Tables, tree keys and host records
+                           keep their contents, and ``CONTROL``, ``MAC_BASE``, ``NOW`` and the
+                           counters return to their reset values. ``req*_ready`` and
+                           ``rsp*_valid`` fall within 4 cycles of ``rst_n`` falling and stay
+                           low until 2 to 6 cycles after it rises. AHB accesses that need the
+                           core end with ERROR from 6 ``hclk`` cycles after the fall until the
+                           rise, and so does one in flight when the reset began. They work
+                           again 6 ``hclk`` and 6 ``clk`` cycles after the rise.
+``hresetn`` 8 ``hclk``     Returns the host interface to idle. ``ahb_hreadyout`` is high and
+            cycles         ``ahb_hresp`` OKAY from 4 cycles after the fall, and no transfer is
+                           taken while the reset is low. An access that the core had already
+                           taken is completed there (a write takes effect), but its result is
+                           not reported. Traffic on the request and reply ports goes on.
+=========== ============== =====================================================================
+
+After both resets have ended and 6 cycles of each clock have passed, the
+first AHB transfer and the first request are taken normally. In ``test_mode``
+the synchronizers are bypassed and the pins act directly as synchronous
+resets.
 
 Software bring-up
 =================
@@ -51,19 +233,52 @@ held. A typical sequence is:
 #. Write the host records that the ranges name, with ``enabled`` set.
 #. Clear ``CONTROL.STOP``.
 
-Host records may be read and written while traffic runs; tables may not.
+Host records may be read and written while traffic runs, but tables may not.
 A record written by software replaces the whole record, so a read, modify and
 write by software loses any traffic update in between (see the specification).
 
 Test
 ====
 
-There are 32 scan chains, eight on each scan clock: chain k is on
-``scan_clk``\ (k / 8), fed at ``scan_in[k]`` and read at ``scan_out[k]``. The
-chain and phase map, with each chain's length, order, the polarity of each
-flop (ASAP7 scan flops have only an inverting output) and the lockup latches,
-is a hand-off view. The SRAMs are not on the chains and are disabled during
-shift.
+There are 32 scan chains, eight on each scan clock. Chain k shifts on
+``scan_clk``\ (k / 8), is fed at ``scan_in[k]`` and read at ``scan_out[k]``.
+The chains hold 31,590 scan flops and 12 lockup latches, 988 flops in each of
+chains 0 to 5 and 987 in the others. The SRAMs are not on the chains, and
+their chip enables are held low in shift, so scan data never writes them.
+
+The scan clocks have a 10 ns period and are high for 5 ns, each a quarter
+period after the one before:
+
+=========== ========= =========
+clock       rise (ns) fall (ns)
+=========== ========= =========
+scan_clk0   0.0       5.0
+scan_clk1   2.5       7.5
+scan_clk2   5.0       10.0
+scan_clk3   7.5       12.5
+=========== ========= =========
+
+The shift protocol is in full in the chain summary view,
+``build/views/viola_hpr_chains.txt``. In short:
+
+#. Stop every clock, then raise ``test_mode`` and ``scan_en``. Both change
+   only while all clocks are stopped.
+#. Hold ``rst_n`` and ``hresetn`` high through shift and capture.
+#. Change ``scan_in[k]`` on the falling edge of the chain's own scan clock.
+   The chain's first flop takes it on the next rising edge.
+#. Strobe ``scan_out[k]`` 1.0 ns after that falling edge, which is 6.0 ns
+   after the rise.
+#. A bit driven in shift cycle n comes out in cycle n plus the chain's length.
+   Chains of 988 flops return it unchanged and chains of 987 return it
+   inverted, because the ASAP7 scan flops have only an inverting output.
+
+A chain that begins with flops of the phase before reaches them through its
+lockup latch, and it is still driven and strobed on its own scan clock. The
+chain map view, ``build/views/viola_hpr_chains.tsv``, gives every chain in
+shift order with each element's phase, instance, cell and polarity and marks
+the lockup latches. Capture runs with ``test_mode`` high, ``scan_en`` low and
+``clk`` and ``hclk`` at speed. In functional use the controller holds
+``test_mode``, ``scan_en``, the scan clocks and ``scan_in`` low.
 
 Constraints for the chip
 ========================
@@ -141,53 +356,113 @@ path. It must also refuse a copy of the func SS file in which the request
 inputs' setup budget is 10 ps later, and for that group alone. On route-02
 every group agrees within 0.01 ps.
 
+SRAM models
+===========
+
+The 26 SRAMs are the kit's fakeram macros, whose Liberty views hold a typical
+corner only. Sign-off times them at every corner from that view with a 10%
+derate, so slack figures on paths through the SRAMs are estimates. Every port
+is registered, so no arc of the timing models passes through an SRAM. Their
+power is the specification's estimate per macro, and the drop that it causes
+is an estimate too. The kit has no layout for them, so the GDS holds them as
+empty cells, and the chip's GDS must supply their layout.
+
 Hand-off views
 ==============
 
-``make views`` writes the views from the routed database into
-``build/views``, next to copies of the routed netlist and of the func and shift
-constraints. ``make check_views`` reads the LEF and the Liberty models back. The
-GDS, the DEF and the chain map stay where their stages write them. The list
-below gives each view and its state at this revision.
+``make views`` writes the views of the routed database into ``build/views``,
+and every file that the chip needs is in that folder:
 
-================================ ============================================= ==============================
-view                             file                                          state
-================================ ============================================= ==============================
-GDS                              ``build/flow/final/viola_hpr.gds``            built (``make final``)
-routed database (DEF)            ``build/flow/route/viola_hpr.def``            built (``make route``)
-netlist                          ``build/views/viola_hpr.v``                   built (``make views``)
-parasitics (SPEF), per corner    ``build/views/viola_hpr_{SS,TT,FF}.spef``     built (``make views``)
-constraints, func and shift      ``build/views/constraints/func.sdc``,         built (``make views``)
-                                 ``shift.sdc`` and the files they source
-chain and phase map              ``build/flow/place/chains.tsv``               built (``make chains``)
-LEF abstract                     ``build/views/viola_hpr.lef``                 built (``make views``), read
-                                                                               back (``make check_views``)
-Liberty timing model, per corner ``build/views/viola_hpr_{SS,TT,FF}.lib``      built (``make views``), read
-                                                                               back (``make check_views``)
-================================ ============================================= ==============================
+================================ ================================== ===========================================
+view                             file                               written from
+================================ ================================== ===========================================
+layout                           ``viola_hpr.gds``                  the GDS of ``make final``, copied
+abstract                         ``viola_hpr.lef``                  the routed database
+netlist                          ``viola_hpr.v``                    the routed database, with the chain map
+chain and phase map              ``viola_hpr_chains.tsv``           the routed database, with the netlist
+chain summary and shift protocol ``viola_hpr_chains.txt``           the chain map and the shift models' clocks
+parasitics, per corner           ``viola_hpr_{SS,TT,FF}.spef``      the routed database
+func timing models               ``viola_hpr_{SS,TT,FF}.lib``       netlist, parasitics and func constraints
+shift timing models              ``viola_hpr_shift_{SS,FF}.lib``    netlist, parasitics and shift constraints
+constraints per mode and corner  ``viola_hpr_<mode>_<corner>.sdc``  see `Constraints for the chip`_
+manifest                         ``MANIFEST.tsv``                   the files above
+================================ ================================== ===========================================
 
-The LEF abstract closes M1 to M7 over the whole block. Signal pins sit on the
-block edge, on M4 (west and east) and M5 (south). VDD and VSS are given by
-their M8 and M9 straps alone, which is where the chip's grid joins them, and
-the block has no other metal on those two layers.
+The abstract closes M1 to M7 over the whole block, places the signal pins on
+the block edge and gives VDD and VSS by their M8 and M9 straps alone, without
+the rails and vias below.
 
-The Liberty models are for functional mode, with ``test_mode`` and ``scan_en``
-low. Each is written in a session that holds only its own corner's libraries
-and parasitics, because with several corners loaded a fast model can take the
-slow clock-to-output, which hides hold misses at the chip. The constraints are
-``func.sdc`` without the driving cells of ``ports.sdc``, so that the chip's own
-drivers count once. Setup and hold checks at the inputs include the block's
-derates (5%, and 10% on the SRAMs). The clock-to-output and clock tree arcs
-carry none, so the chip's timer derates them as it does any cell. The models
-hold timing only, without power figures or supply pins. ``make check_views``
-compares the pins of the LEF and of each model with the ports of the netlist,
-and fails unless every output's clock-to-output, early and late, falls from SS
-to TT to FF.
+Each timing model is written in a session that holds only its own corner's
+libraries and parasitics, because with several corners loaded a fast model
+can take the slow clock-to-output, which hides hold misses at the chip. The
+func models (SS, TT and FF) hold functional mode, with ``test_mode`` and
+``scan_en`` low. The shift models hold shift mode with the four scan clocks
+and the scan arcs of every chain, at SS and FF, the corners at which the
+layout timed shift. Both read our mode constraints without the driving cells,
+so that the chip's own drivers count once. Setup and hold checks at the inputs
+include the block's derates (5%, and 10% on the SRAMs), while the
+clock-to-output and clock tree arcs carry none, so the chip's timer derates
+them as it does any cell. The model writer leaves out the supplies, so VDD and
+VSS are added as supply pins afterwards, at 0.63, 0.70 and 0.77 V for SS, TT
+and FF, and every signal pin names them as its supplies. The models hold
+timing only, without power figures.
 
 ASAP7 has one set of extraction rules, so the three SPEF files carry the same
-values. The constraint copies keep their ``source`` lines and are read from
-``build/views`` (``read_sdc constraints/func.sdc``). They also source
-``/opt/signoff/sdc.tcl``, which sets the port budgets against the mean clock
-arrival of the block's registers.
+values. The netlist and the chain map are written in one session, and
+``make scan_final`` runs the chain check and the shift simulation on exactly
+this pair (``doc/scan.rst``).
 
-The block is not signed off; ``README.rst`` gives the open items.
+The manifest's first line names the commit of the work tree when the views
+were written and says whether it had uncommitted changes, which the next
+lines list. Then it gives each file with its kind, size in bytes and sha256,
+so the chip can tell that a delivery is whole and from which revision.
+
+``make check_views`` reads every view back. It compares the pins of the LEF
+and of each model with the ports of the netlist, and checks that each model
+has both supply pins and that every pin is related to them. It fails unless
+every output's clock-to-output, early and late, falls from the slow to the
+fast corner, the shift models carry the scan arcs of all 32 chains, the chain
+map agrees with the netlist and the summary lists every chain, the GDS has the
+LEF's top cell and outline, and every file matches its manifest row. It must
+also refuse a copy of the views whose FF shift model has lost its ground pin,
+and for that fault alone. On route-02 every view passes.
+
+Sign-off
+========
+
+The block is not signed off yet, because no single run has passed both
+variants. These are the runs of route-02, whose flow, RTL and configuration
+are those of commit ``c48528b``. The next clean ``make signoff`` writes new
+runs under the names ``full_func`` and ``full_shift``. Their verdicts and
+commit then replace the rows below, and their power and drop replace the
+figures of `Power and drop`_.
+
+============== ======= ============================= ==============================================
+run            variant sources                       verdict
+============== ======= ============================= ==============================================
+``full_func``  func    commit ``c48528b``            SIGNOFF FAIL, 27 passed and 1 failed (gate
+                                                     simulation of the bench's shift run, a bench
+                                                     fault mended in ``353529b``)
+``full_shift`` shift   layout of ``c48528b``, bench  SIGNOFF PASS, 28 of 28 passed
+                       of ``353529b``
+``pw_func``    func    layout of ``c48528b``, bench  power and drop only, both passed (241.2 mW,
+                       of ``3d386fe``                1.63% on VDD, 1.74% on VSS)
+============== ======= ============================= ==============================================
+
+Between them the runs pass timing in all three modes at SS, TT and FF (setup
++6.9 ps, hold +9.1 ps), clocks, crossings, structure, equivalence, electrical
+limits, power and drop, placement, routing, DRC and LVS
+(``runs/2026-12-26-route-02.rst``). The kit gives no antenna rules, so no
+antenna check was made.
+
+Open items and limits:
+
+* A whole run of the func variant with the mended bench, which the clean
+  ``make signoff`` makes.
+* Shift power and drop over the shift window.
+* Figures on paths through the SRAMs, their power and the drop are estimates
+  (`SRAM models`_).
+* LVS traced the GDS's metal and vias to the cells' pins, since ASAP7 has no
+  LVS deck, and took the SRAMs as their LEF pins. DRC ran on 166 of the die's
+  828 windows and left 15 rules unjudged that stock blocks also break.
+  The chip's checks of the whole die cover the block there.
