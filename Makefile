@@ -109,7 +109,8 @@ clean:
 # checks while they run. Every step runs, and the target fails at the end if
 # any of them failed or a variant ended other than SIGNOFF PASS.
 SIGNOFF_JOBS ?= 7
-# A release run adds --release, under which an open item fails.
+# A release run gives --release in place of --record: it fails on an open
+# item and compares its figures with those that the last recorded run wrote.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check_clock check_cells check_floorplan xcheck check_views check_sdc scan_final
 signoff:
