@@ -124,8 +124,8 @@ mode   activity window                      power    per rail drop on VDD       
 func   bench run ``workload`` from 5243.8   241.2 mW 345 mA   1.63% (11.4 mV)   1.74% (12.2 mV)   route-02, sign-off run
        to 6623.2 ns, both lanes at full                                                           ``pw_func``
        rate
-shift  bench run ``shift`` from 18999.0 to  not yet  not yet  not yet measured  not yet measured  a later run of the
-       21559.0 ns, 256 shift cycles with    measured measured                                     shift variant
+shift  bench run ``shift`` from 18999.0 to  27.4 mW  39 mA    0.18% (1.28 mV)   0.20% (1.38 mV)   route-02, sign-off run
+       21559.0 ns, 256 shift cycles with                                                          ``pw_shift``
        random data in every chain
 ====== ==================================== ======== ======== ================= ================= ======================
 
@@ -140,9 +140,11 @@ The whole sign-off runs of route-02 were made before the power limits named
 these windows, and reported 214.3 mW (``full_func``) and 175.7 mW
 (``full_shift``). In ``full_shift`` the cells drew the same 67.6 mW as in
 ``full_func`` and only the SRAMs' share was lower, so its 175.7 mW and its
-drop of 1.46% on VDD and 1.55% on VSS do not describe shifting. The shift row
-above is filled from the first run of the shift variant that counts its
-activity over the shift window.
+drop of 1.46% on VDD and 1.55% on VSS do not describe shifting. In the shift
+window every scan flop toggles in half of the shift cycles (the shift
+simulation of ``make scan_final`` counts a mean of 0.500 on the routed
+netlist), and the 27.4 mW hold 13.0 mW of SRAM estimates. The worst drop of
+both rails lies at lane 0's level 5 SRAM (x 56.9, y 254.0).
 
 Clocks
 ======

@@ -678,9 +678,11 @@ pin to the clock muxes runs on M6 and M7.
 
 The limit is 3% static drop per rail at 1.25 times peak power. Static drop is
 linear in current, so the limit at the workload's own power is 3 / 1.25 =
-2.4%. Functional power comes from the sustained full-rate run and shift power
-from a shift run with random scan data, in which half of all flops toggle each
-cycle. SRAM power is added per instance: 2.0, 0.9 and 0.4 mW for the 256x128,
+2.4%. Functional power comes from the window of the sustained run in which
+both lanes take a request every cycle. Shift power comes from a window of the
+shift run that opens once every chain holds random data from ``scan_in`` and
+lasts at least 200 shift cycles, so that each scan flop toggles in about half
+of the cycles. SRAM power is added per instance: 2.0, 0.9 and 0.4 mW for the 256x128,
 128x64 and 32x46 macros at full rate, and 0.1 mW each in shift.
 
 Other targets
