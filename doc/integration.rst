@@ -432,36 +432,32 @@ and for that fault alone. On route-02 every view passes.
 Sign-off
 ========
 
-The block is not signed off yet, because no single run has passed both
-variants. These are the runs of route-02, whose flow, RTL and configuration
-are those of commit ``c48528b``. The next clean ``make signoff`` writes new
-runs under the names ``full_func`` and ``full_shift``. Their verdicts and
-commit then replace the rows below, and their power and drop replace the
-figures of `Power and drop`_.
+The block is not signed off yet. The clean ``make signoff`` at commit
+``b1ba18a`` (run closure, ``runs/2026-12-26-closure.rst``) rebuilt the
+layout of route-02 byte for byte from an empty build. Its runs:
 
-============== ======= ============================= ==============================================
-run            variant sources                       verdict
-============== ======= ============================= ==============================================
-``full_func``  func    commit ``c48528b``            SIGNOFF FAIL, 27 passed and 1 failed (gate
-                                                     simulation of the bench's shift run, a bench
-                                                     fault mended in ``353529b``)
-``full_shift`` shift   layout of ``c48528b``, bench  SIGNOFF PASS, 28 of 28 passed
-                       of ``353529b``
-``pw_func``    func    layout of ``c48528b``, bench  power and drop only, both passed (241.2 mW,
-                       of ``3d386fe``                1.63% on VDD, 1.74% on VSS)
-============== ======= ============================= ==============================================
+============== ======= ===================================== ==============================================
+run            variant sources                               verdict
+============== ======= ===================================== ==============================================
+``full_func``  func    commit ``b1ba18a``, clean build       SIGNOFF PASS, 28 passed
+``full_shift`` shift   commit ``b1ba18a``, clean build       killed by the out-of-memory killer after 13
+                                                             passed checks, and made again on the same build
+``pw_func``    func    layout of route-02, bench of          power and drop only, both passed (241.2 mW,
+                       ``3d386fe``                           1.63% on VDD, 1.74% on VSS)
+``pw_shift``   shift   layout of route-02, bench of          power and drop only, both passed (27.4 mW,
+                       ``3d386fe``                           0.18% on VDD, 0.20% on VSS)
+============== ======= ===================================== ==============================================
 
-Between them the runs pass timing in all three modes at SS, TT and FF (setup
-+6.9 ps, hold +9.1 ps), clocks, crossings, structure, equivalence, electrical
-limits, power and drop, placement, routing, DRC and LVS
-(``runs/2026-12-26-route-02.rst``). The kit gives no antenna rules, so no
-antenna check was made.
+The func run passes timing in all three modes at SS, TT and FF (setup
++6.9 ps, hold +9.1 ps), clocks, crossings, structure, equivalence, gate
+simulation, electrical limits, power and drop, placement, routing, grid, DRC
+and LVS. Every own check of ``make signoff`` passed in the same run. The kit
+gives no antenna rules, so no antenna check was made.
 
 Open items and limits:
 
-* A whole run of the func variant with the mended bench, which the clean
-  ``make signoff`` makes.
-* Shift power and drop over the shift window.
+* The shift variant's whole run on the clean build.
+* Release 1.0, whose release runs have not been made.
 * Figures on paths through the SRAMs, their power and the drop are estimates
   (`SRAM models`_).
 * LVS traced the GDS's metal and vias to the cells' pins, since ASAP7 has no

@@ -15,4 +15,8 @@ place-01     7512629    placement     -90.4     -38.0     n/a    0          n/a 
 place-02     d7d454c    placement     +16.5     0         n/a    0          n/a    41,877      2026-12-25-place-02.rst
 route-01     c2b1690    sign-off      +3.8      0         +8.3   0          0      46,686      2026-12-25-route-01.rst
 route-02     c48528b    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-route-02.rst
+margin-1     56b1aee+   sign-off      +6.5      0         +7.3   n/a        n/a    n/a         2026-12-26-closure.rst
+margin-2     56b1aee+   global route  -75.4     n/a       -15.4  n/a        n/a    n/a         2026-12-26-closure.rst
+margin-3     56b1aee+   sign-off      +7.3      0         +6.0   n/a        n/a    n/a         2026-12-26-closure.rst
+closure      b1ba18a    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-closure.rst
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================

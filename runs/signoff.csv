@@ -2,8 +2,10 @@ name,figure,value
 viola_hpr-func,bench_latency_cycles,27
 viola_hpr-func,bench_requests_per_cycle,2
 viola_hpr-func,bench_requests_per_cycle_random,1.856
-viola_hpr-func,bench_shift_end_ns,10249.8
-viola_hpr-func,bench_shift_start_ns,7242.3
+viola_hpr-func,bench_shift_end_ns,21567.5
+viola_hpr-func,bench_shift_power_end_ns,21559
+viola_hpr-func,bench_shift_power_start_ns,18999
+viola_hpr-func,bench_shift_start_ns,8000
 viola_hpr-func,bench_workload_end_ns,6623.2
 viola_hpr-func,bench_workload_start_ns,5243.8
 viola_hpr-func,cell_area_um2,20124.7
@@ -14,7 +16,7 @@ viola_hpr-func,exceptions,18
 viola_hpr-func,hold_slack_ns,0.009089
 viola_hpr-func,max_delays_ns,2.6897
 viola_hpr-func,period_ns,0.6897
-viola_hpr-func,power_mw,214.297
+viola_hpr-func,power_mw,241.213
 viola_hpr-func,setup_slack_ns,0.006927
 viola_hpr-func,synth_cells,96028
 viola_hpr-func,timed_endpoints,203439

@@ -1,0 +1,177 @@
+=====================================================================
+Closure: drop at the stated activity, margin, and a clean sign-off
+=====================================================================
+
+Route-02 met every target, but its two drop figures did not rest on the
+activity that the specification states, and no single clean ``make signoff``
+had passed both variants. This record covers the power windows, the shift
+activity, an attempt at more timing margin, and the clean run. The layout is
+route-02's throughout: the clean rebuild gave the same routed DEF byte for
+byte.
+
+Functional drop at full rate
+============================
+
+The limits now take the func variant's power from the workload run between
+its figures ``workload_start_ns`` and ``workload_end_ns`` (5,243.8 to
+6,623.2 ns, 2,000 ``clk`` cycles with both lanes taking a request every
+cycle). Before, power was averaged over the whole run, table loading and the
+drain included. A run of power and drop alone on route-02
+(``--only power,ir``, ``build/signoff/pw_func``) gave:
+
+================== ===================== ==========================
+figure             whole workload run    window at full rate
+================== ===================== ==========================
+power              214.3 mW              241.2 mW
+of it, SRAMs       146.7 mW              148.6 mW
+drop on VDD        1.60%                 1.63% (11.4 mV)
+drop on VSS        1.71%                 1.74% (12.2 mV)
+================== ===================== ==========================
+
+Both rails stay under the 2.4% limit, so the grid and feed are unchanged.
+The worst points lie on tree SRAMs of the west third
+(``g_lane[1].u_search.u_level5_high`` for VDD, ``g_lane[0].u_search.u_level5_low``
+for VSS), where SRAM current dominates. The logic adds only 25 mW at full
+rate, so the drop hardly moves.
+
+Shift drop at shift activity
+============================
+
+Route-02's shift figure of 175.7 mW was the functional workload's power with
+the SRAM estimates for shift, not a shift figure. The limits now take the
+shift variant's power from the bench's shift run between
+``shift_power_start_ns`` and ``shift_power_end_ns``. The bench loads every
+chain with random data for 1,100 shift cycles (the longest chain has 988
+flops, and a chain that begins on the previous phase adds a lockup latch),
+then opens a window of 256 cycles while all four phases shift. The window
+lies at 18,999 to 21,559 ns on the RTL and on every netlist. On a netlist
+with chains the bench finds, for each chain, the delay at which ``scan_out``
+repeats ``scan_in``. On the routed netlist all 32 chains return their input
+987 or 988 cycles later (26 inverted), inside the load. A copy of the bench
+with a load of 900 cycles failed on all 32 chains.
+
+The shift simulation through every chain (``make scan_final``) counts the
+toggles of every scan flop over such a window on the routed netlist:
+
+======================== ========= ========== ========= ===============
+element                  count     mean rate  lowest    never toggled
+======================== ========= ========== ========= ===============
+scan flops               31,590    0.500      0.402     0
+lockup latches           12        0.504      0.445     0
+======================== ========= ========== ========= ===============
+
+A netlist with one chain's first flop tied low fails this check.
+
+Power and drop of the shift window alone (``build/signoff/pw_shift``): 27.4 mW,
+of which 13.0 mW is the SRAMs' share. Sign-off annotated 100% of the 501,737
+pins from the simulation. The drop is 0.18% on VDD and 0.20% on VSS, both at
+``g_lane[0].u_search.u_level5_low``.
+
+Timing margin
+=============
+
+We read the 20 worst setup paths at SS and hold paths at FF in every mode of
+route-02's sign-off run. Setup binds in func and capture mode alone (shift
+mode keeps 1.5 ns at SS); hold is the same in all three modes.
+
+* Setup, +6.9 ps: ``rsp0_ready`` to the enable of the reply slice's clock
+  gate ``u_egress.g_slice[0].u_clock_gate.u_icg``. The port budget counts from
+  the mean ``clk`` arrival at the registers (332.9 ps at SS), but the tree
+  builder put the slice's gates one buffer below the egress branch point, so
+  the gate's clock arrives at 178.6 ps, 154 ps early. The logic itself takes
+  124 ps. Next come ``u_egress.read_pointer`` and the sent counters from the
+  same ports (8.0 to 11.1 ps), and in lane 1 ``update_record[60]`` to the
+  elastic buffer (8.4 to 12.1 ps, 17 gates, launched from the latest leaf at
+  338 ps into a gated leaf at 278 ps). Seven endpoints are under 10 ps.
+* Hold, +9.1 ps: scan paths inside the reply slices, ``QN`` of one flop to
+  ``SI`` of the next. 86 endpoints are under 10 ps.
+
+The worst paths of the route-02 record, from ``u_state.result_record`` to
+the bank write data, had been repaired before sign-off. In the trials below
+they came back as the worst setup path once the repair had more to do.
+
+Three trials ran the whole flow from synthesis at eight threads, each with
+its settings on top of commit ``56b1aee`` and left uncommitted (margin-1 to
+margin-3 in the run table). Each was timed in sign-off (``--only
+slack,clocks``, stopped once the timing tables were written), and their
+overflow and router violations were not read:
+
+==== ================================================ =========== =========== =========== ===========
+try  change                                           GR WNS      routing     sign-off    sign-off
+                                                      (ps)        setup/hold  setup (ps)  hold (ps)
+==== ================================================ =========== =========== =========== ===========
+base route-02                                         -64.7       +0.9/+9.3   +6.9        +9.1
+1    setup margin 5 ps in every repair after the      -42.0       +2.0/+7.9   +6.5        +7.3
+     tree, hold margin 7 ps
+2    as 1, and the 1,558 update-loop registers        -75.4       stopped     n/a         n/a
+     (``result_record``, ``history_record``, the
+     lanes' update and select registers) in a region
+     of 60 x 50 um between the mouths of the two
+     macro rows
+3    as 1, with hold margin 11 ps                     -45.3       +1.6/+9.7   +7.3        +6.0
+==== ================================================ =========== =========== =========== ===========
+
+The region (try 2) cost setup from the start: placement read -0.6 ps against
++1.5 ps, and the tree's repair began at -40.1 ps against -29.3 ps. The
+placer had already put these registers in the middle band (y from 139 to
+212 um), and the box only packed them tighter against the lanes' update
+logic. Global routing read -75.4 ps against -42.0 ps, so the run was stopped
+there.
+
+The margins (tries 1 and 3) moved the limit elsewhere without gaining. In
+try 1 sign-off's worst setup path was ``result_record[98]`` to bank 12's write
+data (+6.5 ps), and hold fell to +7.3 ps on the slice scan paths. In try 3
+the clock gate's enable read +7.3 ps and the next path +12.7 ps, but the ECO
+delayed the clock of ``u_egress.count[5]``. That cost its hold from
+``rsp1_ready`` 17.6 ps at FF, 5.6 ps more than the ECO's upper bound for a
+BUFx2, and it read +6.0 ps. No try improved both slacks, so the flow stays as
+it closed route-02.
+
+Sign-off's setup margin is bounded by the reply slices' clock gates: their
+enables come from ``rsp*_ready`` and the gates sit 154 ps ahead of the mean
+clock arrival that the port budget counts from. Lifting that bound needs the
+gates lower in the tree, with a shorter gated branch below them, or an enable
+that does not come straight from the port. Both are outside this closure.
+
+Clean make signoff
+==================
+
+``make signoff THREADS=8`` ran at commit ``b1ba18a`` in a fresh checkout with
+an empty ``build/``. It rebuilt every stage to GDS, the ECO included, in
+11 minutes, then ran the two variants side by side (``-j 7`` each,
+``--record``) and the project's own checks beside them.
+
+The rebuild reproduced route-02: the routed DEF has the same sha256
+(``c4736e7b``) as the one that closed, and so do the synthesized netlist and
+the placed and clock-tree DEFs. The GDS differs only in the time stamps of
+its structures.
+
+===================== ======================================================
+check                 result
+===================== ======================================================
+func variant          SIGNOFF PASS, 28 passed, in 2 h 28 min
+shift variant         killed after 13 checks had passed (see below)
+check_clock           pass: clk insertion 339.2 / 260.8 / 220.5 ps, skew
+                      54.6 / 38.2 / 36.2 ps at SS / TT / FF
+check_cells           pass: SLVT 3.52%, hold buffers at most 3.86% of cell area
+check_floorplan       pass, chains included
+xcheck                pass
+check_views           pass, and the model without its ground pin refused
+check_sdc             pass, every port group within 0.01 ps, and the request
+                      budget 10 ps later refused
+scan_final            pass: 32 chains, 32,154 bits through them as mapped,
+                      scan flops toggling 0.500 a shift cycle
+===================== ======================================================
+
+The func variant's figures equal route-02's wherever the layout decides them
+(setup +6.9 ps at SS, hold +9.1 ps at FF, port-register skew 26.4 ps against
+34.5, clock slew 51.2 ps), and its power and drop are those of the window
+above (241.2 mW, 1.63% and 1.74%).
+
+The shift variant's run was killed by the kernel's out-of-memory killer
+about 26 minutes in, with 13 checks passed. The two sign-off runs, the own checks
+and a CI run in a clean clone (flow and bench at four threads) had been
+started together and needed more than the machine's 47 GB. So ``make
+signoff`` ended with status 2. The shift variant was started again by hand
+on the same build and commit, alone beside the end of the func run, with the
+same command and ``-j 8``.
