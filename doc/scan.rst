@@ -110,7 +110,10 @@ high, runs the four scan clocks at 100 MHz a quarter period apart, drives a
 pseudo-random pattern into each chain 1 ns after its rising edge, and strobes
 ``scan_out`` 1 ns after its falling edge. Every chain must return its pattern,
 with the mapped polarity, exactly its mapped length later, for a full load
-and unload.
+and unload. ``make scan_final`` runs the chain check on the routed database,
+after the ECO, and the simulation on the chain map and netlist that the
+hand-off views carry (``build/views/viola_hpr_chains.tsv`` and
+``viola_hpr.v``), so that the map the chip receives is the one simulated.
 
 The simulation runs the clock tree at zero delay, so each register gets
 50 ps from clock to output in a generated delay file. Without it, a flop
