@@ -150,7 +150,8 @@ its structures.
 check                 result
 ===================== ======================================================
 func variant          SIGNOFF PASS, 28 passed, in 2 h 28 min
-shift variant         killed after 13 checks had passed (see below)
+shift variant         killed after 13 checks had passed; made again by hand
+                      on the same build: SIGNOFF PASS, 28 passed, in 2 h 28 min
 check_clock           pass: clk insertion 339.2 / 260.8 / 220.5 ps, skew
                       54.6 / 38.2 / 36.2 ps at SS / TT / FF
 check_cells           pass: SLVT 3.52%, hold buffers at most 3.86% of cell area
@@ -175,3 +176,32 @@ started together and needed more than the machine's 47 GB. So ``make
 signoff`` ended with status 2. The shift variant was started again by hand
 on the same build and commit, alone beside the end of the func run, with the
 same command and ``-j 8``.
+
+That run ended SIGNOFF PASS with all 28 applicable checks passed. Gate
+simulation passed all 24 items on both netlists from every start, and its
+power and drop are those of the shift window: 27.4 mW with every one of the
+501,737 pins annotated, 0.18% on VDD and 0.20% on VSS. Its timing, clocks and
+layout figures equal the func run's, as the two variants share everything
+but power.
+
+So both variants pass sign-off on one clean build of commit ``b1ba18a``,
+and every own check passed in the same ``make signoff``. The ``make
+signoff`` itself ended with status 2, since its own shift run was killed,
+and a ``make signoff`` that passes end to end, alone on the machine, is still
+to be run. The release runs (``--release``, which sign-off refuses together
+with ``--record``, since a release compares its figures with the recorded
+ones) were not made: a first attempt to give both flags to ``make signoff``
+ended in SIGNOFF ERROR for both variants at once, after the flow and the own
+checks had passed.
+
+What failed or went unchecked
+=============================
+
+* The ``make signoff`` run as a whole (status 2, shift variant killed); the
+  shift variant passed in a run of its own on the same build.
+* The release runs of both variants.
+* The 10 ps aim for setup and hold; sign-off keeps +6.9 ps and +9.1 ps.
+* The margin trials' overflow, router violations and clock figures were not
+  read, since none was kept.
+* The generated constraints match ours at the outputs only through a credit
+  per output taken from our own timing (``doc/integration.rst``).

@@ -24,8 +24,10 @@ viola_hpr-func,wire_length_um,1.47792e+06
 viola_hpr-shift,bench_latency_cycles,27
 viola_hpr-shift,bench_requests_per_cycle,2
 viola_hpr-shift,bench_requests_per_cycle_random,1.856
-viola_hpr-shift,bench_shift_end_ns,10249.8
-viola_hpr-shift,bench_shift_start_ns,7242.3
+viola_hpr-shift,bench_shift_end_ns,21567.5
+viola_hpr-shift,bench_shift_power_end_ns,21559
+viola_hpr-shift,bench_shift_power_start_ns,18999
+viola_hpr-shift,bench_shift_start_ns,8000
 viola_hpr-shift,bench_workload_end_ns,6623.2
 viola_hpr-shift,bench_workload_start_ns,5243.8
 viola_hpr-shift,cell_area_um2,20124.7
@@ -36,7 +38,7 @@ viola_hpr-shift,exceptions,18
 viola_hpr-shift,hold_slack_ns,0.009089
 viola_hpr-shift,max_delays_ns,2.6897
 viola_hpr-shift,period_ns,0.6897
-viola_hpr-shift,power_mw,175.697
+viola_hpr-shift,power_mw,27.4003
 viola_hpr-shift,setup_slack_ns,0.006927
 viola_hpr-shift,synth_cells,96028
 viola_hpr-shift,timed_endpoints,203439
