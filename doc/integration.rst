@@ -432,24 +432,25 @@ and for that fault alone. On route-02 every view passes.
 Sign-off
 ========
 
-Both variants pass sign-off on the clean build of ``make signoff`` at commit
-``b1ba18a`` (run closure, ``runs/2026-12-26-closure.rst``), which rebuilt the
-layout of route-02 byte for byte from an empty build. The block is not signed
-off yet, because that ``make signoff`` ended with status 2 and the shift
-variant passed in a run of its own. Its runs:
+The block is signed off. ``make signoff`` at commit ``c1777b1`` rebuilt
+every stage from an empty build, reproducing the layout of route-02 byte for
+byte, and ended with status 0: both variants SIGNOFF PASS and every own check
+passed (run closure, ``runs/2026-12-26-closure.rst``). Its runs:
 
 ============== ======= ===================================== ==============================================
 run            variant sources                               verdict
 ============== ======= ===================================== ==============================================
-``full_func``  func    commit ``b1ba18a``, clean build       SIGNOFF PASS, 28 passed
-``full_shift`` shift   commit ``b1ba18a``, clean build       SIGNOFF PASS, 28 passed, in a run of its own on
-                                                             the clean build, since the out-of-memory killer
-                                                             had stopped the one that ``make signoff`` started
+``full_func``  func    commit ``c1777b1``, clean build       SIGNOFF PASS, 28 passed
+``full_shift`` shift   commit ``c1777b1``, clean build       SIGNOFF PASS, 28 passed
 ``pw_func``    func    layout of route-02, bench of          power and drop only, both passed (241.2 mW,
                        ``3d386fe``                           1.63% on VDD, 1.74% on VSS)
 ``pw_shift``   shift   layout of route-02, bench of          power and drop only, both passed (27.4 mW,
                        ``3d386fe``                           0.18% on VDD, 0.20% on VSS)
 ============== ======= ===================================== ==============================================
+
+An earlier ``make signoff`` at ``b1ba18a`` built the same layout and passed
+both variants too, but its own shift run was killed by the out-of-memory
+killer, so it does not count.
 
 Each of the two runs passes timing in all three modes at SS, TT and FF (setup
 +6.9 ps, hold +9.1 ps), clocks, crossings, structure, equivalence, gate
@@ -459,7 +460,6 @@ gives no antenna rules, so no antenna check was made.
 
 Open items and limits:
 
-* A ``make signoff`` that passes end to end, alone on the machine.
 * Release 1.0, whose release runs have not been made.
 * Figures on paths through the SRAMs, their power and the drop are estimates
   (`SRAM models`_).

@@ -137,7 +137,7 @@ Clean make signoff
 ==================
 
 ``make signoff THREADS=8`` ran at commit ``b1ba18a`` in a fresh checkout with
-an empty ``build/``. It rebuilt every stage to GDS, the ECO included, in
+an empty ``build/`` (run closure-1). It rebuilt every stage to GDS, the ECO included, in
 11 minutes, then ran the two variants side by side (``-j 7`` each,
 ``--record``) and the project's own checks beside them.
 
@@ -184,22 +184,48 @@ power and drop are those of the shift window: 27.4 mW with every one of the
 layout figures equal the func run's, as the two variants share everything
 but power.
 
-So both variants pass sign-off on one clean build of commit ``b1ba18a``,
-and every own check passed in the same ``make signoff``. The ``make
-signoff`` itself ended with status 2, since its own shift run was killed,
-and a ``make signoff`` that passes end to end, alone on the machine, is still
-to be run. The release runs (``--release``, which sign-off refuses together
-with ``--record``, since a release compares its figures with the recorded
-ones) were not made: a first attempt to give both flags to ``make signoff``
-ended in SIGNOFF ERROR for both variants at once, after the flow and the own
+So both variants passed sign-off on one clean build of commit ``b1ba18a``,
+and every own check passed in the same ``make signoff``, but that ``make
+signoff`` ended with status 2.
+
+End-to-end run at c1777b1
+=========================
+
+``make signoff THREADS=8`` ran again at commit ``c1777b1`` (run closure-2; the commits
+since ``b1ba18a`` touch documents, run records and the README only), in a
+fresh checkout with an empty ``build/``, and with nothing else on the
+machine. It ended with status 0 after 3 h 05 min:
+
+===================== ======================================================
+check                 result
+===================== ======================================================
+flow to GDS           routed DEF sha256 ``c4736e7b`` again, so route-02's
+                      layout
+func variant          SIGNOFF PASS, 28 passed, in 2 h 44 min
+shift variant         SIGNOFF PASS, 28 passed, in 2 h 52 min
+own checks            every one passed, with the figures of the table above
+===================== ======================================================
+
+Every figure in both variants' reports equals the run at ``b1ba18a``, and so
+does every check item's text, except the RTL simulation time and the build
+paths. ``runs/signoff.csv`` came out unchanged. The largest process peaked at
+16.8 GB, and the machine's used memory reached about 35 GB of 47 GB with the
+two variants and the own checks together. The excerpts in ``runs/excerpts``
+come from this run.
+
+The release runs (``--release``, which sign-off refuses together with
+``--record``, since a release compares its figures with the recorded ones)
+are ``make signoff SIGNOFF_FLAGS=--release`` on the same commit, from an
+empty ``build/`` again. A first attempt at ``b1ba18a`` gave both flags at
+once and ended in SIGNOFF ERROR for both variants, after the flow and the own
 checks had passed.
 
 What failed or went unchecked
 =============================
 
-* The ``make signoff`` run as a whole (status 2, shift variant killed); the
-  shift variant passed in a run of its own on the same build.
-* The release runs of both variants.
+* The first ``make signoff`` at ``b1ba18a`` (status 2, shift variant killed
+  by the out-of-memory killer beside a CI run). The run at ``c1777b1`` passed
+  end to end.
 * The 10 ps aim for setup and hold; sign-off keeps +6.9 ps and +9.1 ps.
 * The margin trials' overflow, router violations and clock figures were not
   read, since none was kept.
