@@ -435,7 +435,7 @@ Sign-off
 The block is signed off. ``make signoff`` at commit ``c1777b1`` rebuilt
 every stage from an empty build, reproducing the layout of route-02 byte for
 byte, and ended with status 0: both variants SIGNOFF PASS and every own check
-passed (run closure, ``runs/2026-12-26-closure.rst``). Its runs:
+passed (run closure-2, ``runs/2026-12-26-closure.rst``). Its runs:
 
 ============== ======= ===================================== ==============================================
 run            variant sources                               verdict
@@ -447,6 +447,12 @@ run            variant sources                               verdict
 ``pw_shift``   shift   layout of route-02, bench of          power and drop only, both passed (27.4 mW,
                        ``3d386fe``                           0.18% on VDD, 0.20% on VSS)
 ============== ======= ===================================== ==============================================
+
+Release 1.0 is commit ``c1777b1``: ``make signoff SIGNOFF_FLAGS=--release``
+built the same layout again from an empty build and passed both variants
+under the release bars, every recorded figure within 2% (run release-1.0).
+The views for the chip come from that commit's ``make views``, and their
+``MANIFEST.tsv`` names it.
 
 An earlier ``make signoff`` at ``b1ba18a`` built the same layout and passed
 both variants too, but its own shift run was killed by the out-of-memory
@@ -460,7 +466,6 @@ gives no antenna rules, so no antenna check was made.
 
 Open items and limits:
 
-* Release 1.0, whose release runs have not been made.
 * Figures on paths through the SRAMs, their power and the drop are estimates
   (`SRAM models`_).
 * LVS traced the GDS's metal and vias to the cells' pins, since ASAP7 has no

@@ -213,12 +213,30 @@ paths. ``runs/signoff.csv`` came out unchanged. The largest process peaked at
 two variants and the own checks together. The excerpts in ``runs/excerpts``
 come from this run.
 
-The release runs (``--release``, which sign-off refuses together with
-``--record``, since a release compares its figures with the recorded ones)
-are ``make signoff SIGNOFF_FLAGS=--release`` on the same commit, from an
-empty ``build/`` again. A first attempt at ``b1ba18a`` gave both flags at
-once and ended in SIGNOFF ERROR for both variants, after the flow and the own
-checks had passed.
+Release runs
+============
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran next on the same
+commit, again from an empty ``build/`` and alone on the machine (run
+release-1.0). Sign-off refuses ``--release`` together with ``--record``,
+since a release compares its figures with the recorded ones; a first attempt
+at ``b1ba18a`` gave both flags at once and ended in SIGNOFF ERROR for both
+variants. This time the flow rebuilt the same routed DEF (``c4736e7b``), and
+``make signoff`` ended with status 0 after 3 h 07 min:
+
+===================== ======================================================
+check                 result
+===================== ======================================================
+func variant          SIGNOFF PASS, 29 passed, release bars, in 2 h 54 min
+shift variant         SIGNOFF PASS, 29 passed, release bars, in 2 h 53 min
+record                24 of 24 figures within 2% of ``runs/signoff.csv``,
+                      in both variants
+own checks            every one passed, scan flops toggling 0.500 a shift
+                      cycle (lowest 0.402) as before
+===================== ======================================================
+
+Nothing stands in ``signoff/pending``, so nothing was open. Release 1.0 is
+commit ``c1777b1``.
 
 What failed or went unchecked
 =============================
