@@ -133,6 +133,58 @@ clock arrival that the port budget counts from. Lifting that bound needs the
 gates lower in the tree, with a shorter gated branch below them, or an enable
 that does not come straight from the port. Both are outside this closure.
 
+A fourth trial (margin-4, settings on top of commit ``a681260``, left
+uncommitted) tried the first of these. The tree builder's own option for
+copying clock gates left the tree as it was (same skew, same gate arrival),
+so the copies were made by a script ahead of the tree. Every clock gate over
+64 registers, the most that a leaf of the tree drives, was copied once for
+each group of up to 64 registers that lie together, and each copy was placed
+at the centre of its group. That made 148 copies, of the lanes' search, range
+and builder gates and of the request and reply slices' gates. The placement
+came out as route-02's (the same DEF), the tree and routing stages ran with
+route-02's settings at eight threads (ten minutes together), and sign-off
+timed the result (``--only slack,clocks``,
+``build/signoff/t4_slack``). The clock figures are the project's own check.
+
+=============================================== ============== ==============
+figure                                          route-02       margin-4
+=============================================== ============== ==============
+clock gates ahead of the last register (tree)   173.3 ps       125.2 ps
+tree skew, estimated wires                      24.7 ps        34.5 ps
+setup slack on global routes, before repair     -64.7 ps       -48.2 ps
+setup / hold slack at the routing stage         +0.9 / +9.3    +7.0 / +7.0
+sign-off setup, SS                              +6.9 ps        +14.3 ps
+sign-off hold, FF                               +9.1 ps        +5.3 ps
+clk insertion / skew at SS                      339.2 / 54.6   345.4 / 63.1
+equivalence of the routed netlist               proved         no verdict
+=============================================== ============== ==============
+
+The copies did what they were meant to do. The reply slices' enables no
+longer bind, and sign-off's worst setup path is plain logic in lane 1's
+builder (``g_lane[1].u_builder.s2_sum[17]``, +14.3 ps), above the 10 ps aim.
+The trial was not kept, because it cost three things:
+
+* Skew at SS rose to 63.1 ps, over the 60 ps target. The copies' branches
+  already came out further apart in the tree, and the ECO still had to delay
+  the clock of ``u_egress.count[5]`` (5.2 ps short at the routing stage),
+  which made that pin the latest at 345.4 ps.
+* Hold fell to +5.3 ps at bank 13's output registers (``fetch_record``),
+  just above the hold repair's 5 ps margin. Route-02's +9.1 ps had been
+  above that margin by chance, so a 10 ps hold aim needs a larger margin in
+  the repairs whatever the tree.
+* The equivalence check of the routed netlist ended without a verdict
+  (exit 2), with 244 clock gates among the 783 registers that it could not
+  pair. The routed netlist ended the same way with the check allowed to
+  pair registers behind copies of their gate. So did the netlist written
+  straight after the tree, before any repair, also with the gates read as
+  enables. The copies are therefore the cause, and CI would fail on them
+  until they have a proof.
+
+So the setup bound is where the gates sit in the tree, as read from the
+paths. Keeping the split needs a tree that balances the copies within the
+skew target, a hold margin near 10 ps in the repairs, and an equivalence
+set-up that pairs each copy with its gate.
+
 Clean make signoff
 ==================
 
@@ -245,7 +297,8 @@ What failed or went unchecked
   by the out-of-memory killer beside a CI run). The run at ``c1777b1`` passed
   end to end.
 * The 10 ps aim for setup and hold; sign-off keeps +6.9 ps and +9.1 ps.
-* The margin trials' overflow, router violations and clock figures were not
-  read, since none was kept.
+* The overflow, router violations and clock figures of margin-1 to margin-3
+  were not read, since none was kept. Margin-4's router left no violation,
+  and its clock figures are in the table above.
 * The generated constraints match ours at the outputs only through a credit
   per output taken from our own timing (``doc/integration.rst``).

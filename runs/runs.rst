@@ -18,6 +18,7 @@ route-02     c48528b    sign-off      +6.9      0         +9.1   0          0   
 margin-1     56b1aee+   sign-off      +6.5      0         +7.3   n/a        n/a    n/a         2026-12-26-closure.rst
 margin-2     56b1aee+   global route  -75.4     n/a       -15.4  n/a        n/a    n/a         2026-12-26-closure.rst
 margin-3     56b1aee+   sign-off      +7.3      0         +6.0   n/a        n/a    n/a         2026-12-26-closure.rst
+margin-4     a681260+   sign-off      +14.3     0         +5.3   n/a        0      n/a         2026-12-26-closure.rst
 closure-1    b1ba18a    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-closure.rst
 closure-2    c1777b1    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-closure.rst
 release-1.0  c1777b1    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-closure.rst
