@@ -67,6 +67,14 @@ $(ROUTE_DEF): $(ROUTE_DIR)/inputs.sha
 	$(RUN) route $(ROUTE_DIR)/route.log $(LAYPNR_RUN) flow/route.tcl
 	@grep '^route:\|GRT-9011\|GRT-9038\|^worst slack\|^tns' $(ROUTE_DIR)/route.log | tail -n 12
 
+# Spare cells in the filler space, with their tie wiring
+$(LAYOUT_DIR)/inputs.sha: $(ROUTE_DEF) FORCE
+	$(call stamp,$@,$(ROUTE_DIR)/route.odb $(FLOW_SCRIPTS) flow/spares.tcl flow/spare_cells.tcl tools/laypnr_hooks.tcl $(SDC_FILES),$(TOOL_VERSIONS))
+
+$(LAYOUT_DEF): $(LAYOUT_DIR)/inputs.sha
+	$(RUN) spares $(LAYOUT_DIR)/spares.log $(LAYPNR_RUN) flow/spares.tcl
+	@grep '^spares: [0-9]\|^spares: farthest\|^worst slack\|^tns' $(LAYOUT_DIR)/spares.log
+
 # GDS
 # KLayout merges the routed DEF with the cells' layouts. The LEF paths of the
 # technology file count from the DEF's folder, or the vias are lost with only
@@ -77,14 +85,14 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
 	$(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DEF) FORCE
-	$(call stamp,$@,$(ROUTE_DEF) scripts/gds_pins.py,$(shell $(KLAYOUT) -v 2>&1))
+$(FINAL_DIR)/inputs.sha: $(LAYOUT_DEF) FORCE
+	$(call stamp,$@,$(LAYOUT_DEF) scripts/gds_pins.py,$(shell $(KLAYOUT) -v 2>&1))
 
 $(GDS): $(FINAL_DIR)/inputs.sha
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(FINAL_DIR)/$(TOP).lyt --lef-files $(KIT_LEFS) --reference-dir $(ROUTE_DIR)
+		--output $(FINAL_DIR)/$(TOP).lyt --lef-files $(KIT_LEFS) --reference-dir $(LAYOUT_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' $(RUN) gds_merge $(FINAL_DIR)/gds_merge.log $(KLAYOUT) -zz -rd design_name=$(TOP) \
-		-rd in_def=$(ROUTE_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+		-rd in_def=$(LAYOUT_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(FINAL_DIR)/$(TOP).lyt -rd out_file=$(FINAL_DIR)/merged.gds -r $(FLOW_HOME)/util/def2stream.py
 	$(RUN) gds_pins $(FINAL_DIR)/gds_pins.log $(KLAYOUT) -zz -rd in_gds=$(FINAL_DIR)/merged.gds -rd out_gds=$@ -r scripts/gds_pins.py
 	rm -f $(FINAL_DIR)/merged.gds
@@ -99,11 +107,11 @@ CLOCK_MAX_INSERTION ?= 380
 CLOCK_MAX_SKEW ?= 60
 # Files searched for a clock-path slew limit; empty means constraints/*.sdc
 CLOCK_SLEW_FILES ?=
-check_clock: $(ROUTE_DEF)
+check_clock: $(LAYOUT_DEF)
 	@mkdir -p $(FLOW_BUILD)/check_clock
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	  CLOCK_DEF=$(ROUTE_DEF) CLOCK_SPEF=$(ROUTE_DIR)/$(TOP).spef CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	  CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/$(TOP).spef CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
 	  CLOCK_SLEW_ONLY=$$([ $$mode = shift ] && echo 1 || echo 0) \
 	  CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_SLEW_FILES="$(CLOCK_SLEW_FILES)" \
 	  CLOCK_REPORT=$(FLOW_BUILD)/check_clock/$$mode.$$corner.txt \
@@ -111,16 +119,42 @@ check_clock: $(ROUTE_DEF)
 	  cat $(FLOW_BUILD)/check_clock/$$mode.$$corner.txt 2>/dev/null || { echo "check_clock: FAIL ($$mode $$corner), no report"; status=1; }; \
 	done; done; exit $$status
 
-# SLVT share and hold-buffer area of the routed layout
+# SLVT share and hold-buffer area of the finished layout, spares apart
 CELL_MAX_SLVT_PCT ?= 25
 CELL_MAX_HOLD_AREA_PCT ?= 7
-check_cells: $(ROUTE_DEF)
-	python3 scripts/check_cells.py --def $(ROUTE_DEF) $(addprefix --lef ,$(KIT_LEFS)) \
-		--hold-list $(CTS_DIR)/hold_cells.txt --hold-list $(ROUTE_DIR)/hold_cells.txt \
-		--max-slvt-pct $(CELL_MAX_SLVT_PCT) --max-hold-area-pct $(CELL_MAX_HOLD_AREA_PCT)
+CELL_CHECK = python3 scripts/check_cells.py $(addprefix --lef ,$(KIT_LEFS)) \
+	--hold-list $(CTS_DIR)/hold_cells.txt --hold-list $(ROUTE_DIR)/hold_cells.txt \
+	--max-slvt-pct $(CELL_MAX_SLVT_PCT) --max-hold-area-pct $(CELL_MAX_HOLD_AREA_PCT)
+check_cells: $(LAYOUT_DEF)
+	$(CELL_CHECK) --def $(LAYOUT_DEF) --spares $(SPARE_MAP)
+
+# Bad inputs of the spare checks, each of which must be refused for its reason
+CHECK_CASES_DIR ?= $(FLOW_BUILD)/cases_checks
+.PHONY: cells_cases
+
+$(CHECK_CASES_DIR)/renamed_spare_flop.def: $(LAYOUT_DEF) tests/cases/renamed_spare_flop.py
+	@mkdir -p $(dir $@)
+	python3 tests/cases/renamed_spare_flop.py $(LAYOUT_DEF) $(SPARE_MAP) $@
+
+# $(call cells_case,NAME,DEF,SPARE_MAP,MESSAGE): the cell check must fail with MESSAGE
+define cells_case
+@if $(CELL_CHECK) --def $(2) --spares $(3) > $(CHECK_CASES_DIR)/cells_$(1).log; then \
+  echo "cells_cases: the cell check passed the bad input $(1)"; exit 1; fi
+grep '^check_cells: FAIL, $(4)' $(CHECK_CASES_DIR)/cells_$(1).log
+test "$$(grep -c '^check_cells: FAIL' $(CHECK_CASES_DIR)/cells_$(1).log)" = 1
+endef
+
+cells_cases: $(LAYOUT_DEF) $(CHECK_CASES_DIR)/renamed_spare_flop.def
+	@mkdir -p $(CHECK_CASES_DIR)
+	python3 tests/cases/spare_map_without_flop.py $(SPARE_MAP) $(CHECK_CASES_DIR)/without_flop.txt
+	$(call cells_case,without_flop,$(LAYOUT_DEF),$(CHECK_CASES_DIR)/without_flop.txt,1 spare_\* instances not in the map)
+	python3 tests/cases/spare_map_recast.py $(SPARE_MAP) $(CHECK_CASES_DIR)/recast.txt
+	$(call cells_case,recast,$(LAYOUT_DEF),$(CHECK_CASES_DIR)/recast.txt,1 spares of another cell than mapped)
+	$(call cells_case,renamed_flop,$(CHECK_CASES_DIR)/renamed_spare_flop.def,$(SPARE_MAP),1 spares of the map not in the DEF)
+	@echo "cells_cases: all three bad inputs refused"
 
 # Design rules and wiring of the routed database
-$(ROUTE_DIR)/routed_checks.log: $(ROUTE_DEF) tools/routed_checks.tcl
+$(LAYOUT_DIR)/routed_checks.log: $(LAYOUT_DEF) tools/routed_checks.tcl
 	$(RUN) routed_checks $@ $(LAYPNR_RUN) tools/routed_checks.tcl
 	@grep '^wiring faults' $@
 
@@ -179,10 +213,10 @@ $(FLOW_BUILD)/equiv/equiv.done: $(FLOW_BUILD)/equiv/inputs.sha
 # scan_out, which the RTL ties low, is taken off the reference and off a copy
 # of the netlist. Fillers and taps have no pins and are dropped.
 EQUIV_ROUTE_DIR = $(shell readlink -f $(FLOW_BUILD))/equiv_route
-ROUTE_NETLIST := $(ROUTE_DIR)/$(TOP).v
+ROUTE_NETLIST := $(LAYOUT_DIR)/$(TOP).v
 SCAN_OUTPUTS := scan_out
 
-$(FLOW_BUILD)/equiv_route/inputs.sha: $(ROUTE_DEF) FORCE
+$(FLOW_BUILD)/equiv_route/inputs.sha: $(LAYOUT_DEF) FORCE
 	$(call stamp,$@,$(ROUTE_NETLIST) $(RTL_FILES) scripts/remove_ports.py,$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>&1 | head -1))
 
 $(FLOW_BUILD)/equiv_route/equiv.done: $(FLOW_BUILD)/equiv_route/inputs.sha

@@ -9,6 +9,8 @@ $(PLACE_DIR)/inputs.sha: private FLOW_SCRIPTS += flow/scan_stitch.tcl flow/scan_
 SCAN_DB ?= $(PLACE_DIR)/place.odb
 SCAN_DEF ?= $(PLACE_DEF)
 CHAIN_MAP ?= $(PLACE_DIR)/chains.tsv
+# Spare map of SCAN_DEF, empty for the placed layout, which has no spares
+SCAN_SPARE_MAP ?=
 SCAN_NETLIST ?= $(dir $(CHAIN_MAP))$(TOP).v
 SCAN_SIM_DIR ?= $(FLOW_BUILD)/scan_sim
 SCAN_CASES_DIR ?= $(FLOW_BUILD)/scan_cases
@@ -17,7 +19,7 @@ SCAN_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_MODELS = $(addprefix -v ,$(sort $(wildcard $(SCAN_KIT_CELLS)/asap7sc7p5t_*_RVT_*.v)) $(SCAN_KIT_CELLS)/empty.v)
 SCAN_MACRO_MODELS = $(sort $(wildcard tb/models/*.v))
 
-.PHONY: chains check_chains scan_sim scan_cases
+.PHONY: chains check_chains scan_sim scan_cases chains_cases
 
 # Chain map and netlist
 $(CHAIN_MAP) $(SCAN_NETLIST) &: $(SCAN_DB) flow/scan_map.tcl flow/scan_trace.tcl
@@ -28,7 +30,7 @@ $(CHAIN_MAP) $(SCAN_NETLIST) &: $(SCAN_DB) flow/scan_map.tcl flow/scan_trace.tcl
 chains: $(CHAIN_MAP)
 
 check_chains: $(CHAIN_MAP)
-	python3 scripts/check_chains.py --map $(CHAIN_MAP) --def $(SCAN_DEF)
+	python3 scripts/check_chains.py --map $(CHAIN_MAP) --def $(SCAN_DEF) $(if $(SCAN_SPARE_MAP),--spares $(SCAN_SPARE_MAP))
 
 # Shift simulation of a map and its netlist in DIR: $(call shift_sim,MAP,NETLIST,DIR).
 # It passes on exit 0 with SCAN PASS as the closing line of the bench.
@@ -71,6 +73,26 @@ scan_cases: $(CHAIN_MAP) $(SCAN_NETLIST)
 # and netlist of the hand-off views, which tools/views.mk adds as prerequisites.
 SCAN_FINAL_DIR ?= $(FLOW_BUILD)/scan_final
 .PHONY: scan_final
-scan_final: $(ROUTE_DEF)
-	$(MAKE) check_chains scan_sim SCAN_DB=$(ROUTE_DIR)/route.odb SCAN_DEF=$(ROUTE_DEF) \
+scan_final: $(LAYOUT_DEF)
+	$(MAKE) check_chains scan_sim SCAN_DB=$(LAYOUT_DB) SCAN_DEF=$(LAYOUT_DEF) SCAN_SPARE_MAP=$(SPARE_MAP) \
 	  CHAIN_MAP=$(VIEWS_CHAIN_MAP) SCAN_NETLIST=$(VIEWS_NETLIST) SCAN_SIM_DIR=$(SCAN_FINAL_DIR)/sim
+
+# The chain check on the finished layout, with the hand-off chain map, must
+# refuse a spare map without one of its flops, a spare flop under another name
+# and spares without a map, each on its spares and coverage targets alone.
+# $(call chains_case,NAME,DEF,SPARE_ARGUMENTS,SPARES_MESSAGE,COVERAGE_MESSAGE)
+define chains_case
+@if python3 scripts/check_chains.py --map $(VIEWS_CHAIN_MAP) --def $(2) $(3) > $(CHECK_CASES_DIR)/chains_$(1).log; then \
+  echo "chains_cases: the chain check passed the bad input $(1)"; exit 1; fi
+grep '^FAIL spares: $(4)' $(CHECK_CASES_DIR)/chains_$(1).log
+grep '^FAIL coverage: .*; $(5)' $(CHECK_CASES_DIR)/chains_$(1).log
+test "$$(grep -c '^FAIL' $(CHECK_CASES_DIR)/chains_$(1).log)" = 2
+endef
+
+chains_cases: $(LAYOUT_DEF) $(CHECK_CASES_DIR)/renamed_spare_flop.def
+	@mkdir -p $(CHECK_CASES_DIR)
+	python3 tests/cases/spare_map_without_flop.py $(SPARE_MAP) $(CHECK_CASES_DIR)/without_flop.txt
+	$(call chains_case,without_flop,$(LAYOUT_DEF),--spares $(CHECK_CASES_DIR)/without_flop.txt,1 spares in the layout but not in the map,1 in no class. first spare_)
+	$(call chains_case,renamed_flop,$(CHECK_CASES_DIR)/renamed_spare_flop.def,--spares $(SPARE_MAP),1 spares in the map but not in the layout,1 in no class. first eco_hold_q)
+	$(call chains_case,no_map,$(LAYOUT_DEF),,[0-9]* spare_\* instances in the layout and no spare map,[0-9]* in no class. first spare_)
+	@echo "chains_cases: all three bad inputs refused"

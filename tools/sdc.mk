@@ -7,7 +7,7 @@ SDC_WORK := $(VIEWS_BUILD)/work/sdc
 SDC_MODES := func shift capture
 SDC_CORNERS ?= SS TT FF
 SDC_THREADS ?= 1
-SDC_DB := $(ROUTE_DIR)/route.odb
+SDC_DB := $(LAYOUT_DB)
 
 # Scripts that the constraints source from outside constraints/, such as the sign-off installation's sdc.tcl
 SDC_SCRIPTS := $(sort $(shell sed -n 's|^\s*source \(/[^ ]*\)\s*$$|\1|p' $(SDC_FILES)))
@@ -34,7 +34,7 @@ $(HANDOFF_SDC_VIEWS): $(VIEWS_BUILD)/$(TOP)_%.sdc: $(SDC_WORK)/inputs.sha
 # Worst slack of each port group under the project's constraints and under the
 # generated file, setup at SS and hold at FF, each in a session of its own
 SDC_CHECK_DIR := $(SDC_WORK)/check
-SDC_CHECK_NETLIST ?= $(ROUTE_DIR)/$(TOP).v
+SDC_CHECK_NETLIST ?= $(LAYOUT_DIR)/$(TOP).v
 SDC_CHECK_RUNS := $(foreach mode,$(SDC_MODES),$(mode)_SS $(mode)_FF)
 SDC_CHECK_TABLES := $(foreach run,$(SDC_CHECK_RUNS),$(SDC_CHECK_DIR)/$(run).own.tsv $(SDC_CHECK_DIR)/$(run).generated.tsv)
 sdc_delay = $(if $(filter SS,$(call sdc_corner,$(1))),max,min)
