@@ -1,4 +1,4 @@
-# Viola-HPR: make synth, equiv, floorplan, pdn, place, cts, route, equiv_route, final, picture,
+# Viola-HPR: make synth, equiv, floorplan, pdn, place, cts, route, spares, equiv_route, final, picture,
 # floorplan_picture, early, early_ir, check_floorplan, check_route, check_clock, check_cells, signoff, clean
 
 THREADS ?= 8
@@ -25,16 +25,21 @@ ROUTE_DIR := $(FLOW_BUILD)/route
 FINAL_DIR := $(FLOW_BUILD)/final
 CTS_DEF := $(CTS_DIR)/cts.def
 ROUTE_DEF := $(ROUTE_DIR)/$(TOP).def
+# The finished layout: the routed block with its spare cells
+LAYOUT_DIR := $(FLOW_BUILD)/spares
+LAYOUT_DB := $(LAYOUT_DIR)/spares.odb
+LAYOUT_DEF := $(LAYOUT_DIR)/$(TOP).def
+SPARE_MAP := $(LAYOUT_DIR)/spare_cells.txt
 GDS := $(FINAL_DIR)/$(TOP).gds
 PICTURE := $(FLOW_BUILD)/picture/$(TOP).png
 FLOORPLAN_PICTURE := $(FLOW_BUILD)/picture/$(TOP)_floorplan.png
-PICTURE_DEF ?= $(ROUTE_DEF)
+PICTURE_DEF ?= $(LAYOUT_DEF)
 
 FLOW_SCRIPTS := flow/settings.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth floorplan pdn place cts route final picture floorplan_picture early early_ir check_floorplan check_route check_clock check_cells equiv equiv_route signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route spares final picture floorplan_picture early early_ir check_floorplan check_route check_clock check_cells equiv equiv_route signoff clean FORCE
 all: place
 
 # Content stamps
@@ -62,6 +67,7 @@ pdn: $(PDN_DIR)/pdn.odb
 place: $(PLACE_DEF)
 cts: $(CTS_DEF)
 route: $(ROUTE_DEF)
+spares: $(LAYOUT_DEF)
 final: $(GDS)
 early_ir: $(FLOW_BUILD)/early_ir/drop.txt
 equiv: $(FLOW_BUILD)/equiv/equiv.done
@@ -92,22 +98,53 @@ early: $(PLACE_DEF)
 	$(RUN) early $(FLOW_BUILD)/early/signoff.log signoff run signoff/$(TOP).toml --early $(PLACE_DEF)
 	@tail -n 3 $(FLOW_BUILD)/early/signoff.log
 
-# Floorplan targets on the placed block
-check_floorplan: $(PLACE_DEF) $(CHAIN_MAP)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --sources $(PDN_DIR)/sources.txt --config signoff/$(TOP).sources.toml \
-	  --chains $(CHAIN_MAP)
+# Floorplan targets on the placed block, and utilization on the finished layout
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(PLACE_DEF) --sources $(PDN_DIR)/sources.txt \
+	--config signoff/$(TOP).sources.toml --chains $(CHAIN_MAP)
+check_floorplan: $(PLACE_DEF) $(CHAIN_MAP) $(LAYOUT_DEF)
+	$(FLOORPLAN_CHECK) --layout-def $(LAYOUT_DEF)
+
+# A finished layout without one of its 256x128 banks, close to two points
+# under the utilization target, which the floorplan check must refuse on
+# utilization alone
+.PHONY: floorplan_cases
+floorplan_cases: $(PLACE_DEF) $(CHAIN_MAP) $(LAYOUT_DEF)
+	@mkdir -p $(CHECK_CASES_DIR)
+	python3 tests/cases/layout_without_macro.py $(LAYOUT_DEF) $(CHECK_CASES_DIR)/without_macro.def
+	@if $(FLOORPLAN_CHECK) --layout-def $(CHECK_CASES_DIR)/without_macro.def > $(CHECK_CASES_DIR)/floorplan_without_macro.log; then \
+	  echo "floorplan_cases: the floorplan check passed a layout without a bank"; exit 1; fi
+	grep '^FAIL utilization' $(CHECK_CASES_DIR)/floorplan_without_macro.log
+	test "$$(grep -c '^FAIL' $(CHECK_CASES_DIR)/floorplan_without_macro.log)" = 1
+	@echo "floorplan_cases: the layout without a bank refused"
 
 # Router violations, wiring, limits and slack of the routed block
-check_route: $(ROUTE_DIR)/routed_checks.log
-	python3 scripts/check_route.py $(ROUTE_DIR) signoff/pending
+check_route: $(LAYOUT_DIR)/routed_checks.log
+	python3 scripts/check_route.py --log spares.log $(LAYOUT_DIR) signoff/pending
 
 clean:
 	rm -rf $(FLOW_BUILD) build/signoff/$(TOP)-*.early
 
-# Sign-off from a clean build: the flow to GDS, the sign-off command on the
-# func and shift variants side by side, each recorded, and the project's own
-# checks while they run. Every step runs, and the target fails at the end if
-# any of them failed or a variant ended other than SIGNOFF PASS.
+# Release 1.0's routed layout, rebuilt from its own commit in a folder of its
+# own, as the start of sign-off's frozen check: the spares must leave its pins,
+# pin order, outline and placement as they were.
+BASE_RELEASE := c1777b1
+BASE_BUILD := build/release-1.0
+BASE_DEF := $(BASE_BUILD)/flow/route/$(TOP).def
+.PHONY: base_release
+base_release: $(BASE_DEF)
+
+$(BASE_DEF):
+	rm -rf $(BASE_BUILD) && mkdir -p $(BASE_BUILD)/source
+	git archive $(BASE_RELEASE) | tar -x -C $(BASE_BUILD)/source
+	$(MAKE) -C $(BASE_BUILD)/source route FLOW_BUILD=$(abspath $(BASE_BUILD))/flow THREADS=$(THREADS) \
+	  > $(BASE_BUILD)/make.log 2>&1 || { tail -n 20 $(BASE_BUILD)/make.log; exit 1; }
+	@echo "base_release: $(BASE_RELEASE) routed, DEF sha256 $$(sha256sum $@ | cut -c1-8)"
+
+# Sign-off from a clean build: release 1.0's layout where it is missing, the
+# flow to GDS, the sign-off command on the func and shift variants side by
+# side, each recorded, and the project's own checks while they run. Every
+# step runs, and the target fails at the end if any of them failed or a
+# variant ended other than SIGNOFF PASS.
 SIGNOFF_JOBS ?= 7
 # A release run gives --release in place of --record: it fails on an open
 # item and compares its figures with those that the last recorded run wrote.
@@ -115,6 +152,7 @@ SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check_clock check_cells check_floorplan xcheck check_views check_sdc scan_final
 signoff:
 	$(MAKE) clean
+	$(MAKE) base_release
 	$(MAKE) final
 	@mkdir -p build/signoff; status=0; pids=""; \
 	for variant in func shift; do \

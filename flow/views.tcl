@@ -12,7 +12,7 @@ if {$view eq "lef"} {
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
-    read_db $build_dir/route/route.odb
+    read_db $build_dir/spares/spares.odb
     write_abstract_lef -bloat_occupied_layers $work_dir/$design.full.lef
 
     # The writer closes every layer that the cells or wires use, implants and
@@ -109,7 +109,7 @@ if {$view eq "lef"} {
 # which hides hold misses at the chip.
 set corner $::env(VIEW_CORNER)
 read_views $corner
-read_db $build_dir/route/route.odb
+read_db $build_dir/spares/spares.odb
 
 # Parasitics
 # The func session extracts and writes the corner's SPEF, and the shift

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the chain and phase map and the placed DEF to the scan chain targets."""
+"""Holds the chain and phase map, the DEF and its spare map to the scan chain targets."""
 
 import argparse
 import csv
@@ -18,7 +18,13 @@ REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_MUX = re.compile(r"^AO22")
+RESET_FLOP = re.compile(r"^DFFASRHQN")
+TIE_HIGH = re.compile(r"^TIEHI")
+RESET_PORTS = ("rst_n", "hresetn")
+SPARE = re.compile(r"^spare_")
+SPARE_NAME = re.compile(r"^spare_g(\d+)_\w+$")
 MAP_COLUMNS = ["chain", "phase", "position", "instance", "cell", "polarity", "lockup"]
+SPARE_MAP_HEADER = "# instance cell group x_um y_um"
 
 
 def plain(name):
@@ -116,6 +122,19 @@ class Layout:
             net = self.input_net(inst, "A")
         return None
 
+    def driver_master(self, net):
+        driver = self.driver.get(net)
+        return self.master.get(driver[0], "") if driver and driver[0] != "PIN" else ""
+
+    def source_behind(self, net):
+        """First driver of a net that is not a repeater, as (instance, pin), or None."""
+        for _ in range(1000):
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN" or not REPEATER.match(self.master[driver[0]]):
+                return driver
+            net = self.input_net(driver[0], "A")
+        return None
+
     def clock(self, net):
         """(phase, domain, gated) of a clock net, traced back to its clock mux."""
         if net in self.clock_cache:
@@ -199,6 +218,27 @@ class Layout:
                 return True
         return False
 
+    def reset_port(self, inst):
+        port = self.port_behind(self.input_net(inst, "RESETN"))
+        return port if port in RESET_PORTS else None
+
+    def is_reset_synchronizer(self, inst):
+        """A stage of a reset synchronizer: a set-reset flop on an ungated clock, reset
+        from a reset port, its set tied high, and its D tied high or taken from the
+        previous stage's QN."""
+        port = self.reset_port(inst)
+        clock = self.clock_of(inst)
+        if not RESET_FLOP.match(self.master[inst]) or port is None or clock is None or clock[2]:
+            return False
+        if not TIE_HIGH.match(self.driver_master(self.input_net(inst, "SETN"))):
+            return False
+        data = self.input_net(inst, "D")
+        if TIE_HIGH.match(self.driver_master(data)):
+            return True
+        source = self.source_behind(data)
+        return bool(source and source[0] != "PIN" and source[1] == "QN" and RESET_FLOP.match(self.master[source[0]])
+                    and self.reset_port(source[0]) == port)
+
     def scan_loads(self, net, inverted):
         """Scan inputs and scan_out ports reached from a net through repeaters."""
         found = []
@@ -262,7 +302,33 @@ def read_map(path):
     return chains
 
 
-def check_chains(map_path, def_path, lef_dir=None):
+def read_spare_map(path):
+    """Cell and group of each spare instance, from the spare map of the layout stage."""
+    spares = {}
+    with open(path) as handle:
+        header = handle.readline().strip()
+        if header != SPARE_MAP_HEADER:
+            raise ValueError(f"{path}: header {header!r}, expected {SPARE_MAP_HEADER!r}")
+        for number, line in enumerate(handle, 2):
+            words = line.split()
+            if not words:
+                continue
+            match = SPARE_NAME.match(words[0]) if len(words) == 5 else None
+            try:
+                group = int(words[2])
+                float(words[3])
+                float(words[4])
+            except (IndexError, ValueError):
+                match = None
+            if not match or int(match.group(1)) != group:
+                raise ValueError(f"{path} line {number}: {line.strip()!r} is not a spare of its group")
+            if words[0] in spares:
+                raise ValueError(f"{path} line {number}: {words[0]} listed twice")
+            spares[words[0]] = (words[1], group)
+    return spares
+
+
+def check_chains(map_path, def_path, spares_path=None, lef_dir=None):
     """Returns (name, passed, detail) for each target."""
     lef_dir = lef_dir or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     results = []
@@ -360,15 +426,72 @@ def check_chains(map_path, def_path, lef_dir=None):
             f"{len(first_stages)} synchronizer first stages in the layout, none on a chain"
             if not on_chain_first else f"{len(on_chain_first)} on chains, first {on_chain_first[0]}")
 
-    # Every scan flop on exactly one chain
+    # Spares, by their map
+    spares = {}
+    spare_problems = []
+    if spares_path:
+        try:
+            spares = read_spare_map(spares_path)
+        except (OSError, ValueError) as error:
+            spare_problems.append(str(error))
+    named = sorted(inst for inst in layout.master if SPARE.match(inst))
+    on_chains = {row["instance"] for rows in chains.values() for row in rows[1:-1]}
+    if named and not spares_path:
+        spare_problems.append(f"{len(named)} spare_* instances in the layout and no spare map, first {named[0]}")
+    elif spares_path:
+        unlisted = [inst for inst in named if inst not in spares]
+        absent = sorted(inst for inst in spares if inst not in layout.master)
+        recast = sorted(f"{inst} is {layout.master[inst]}, map {cell}" for inst, (cell, group) in spares.items()
+                        if inst in layout.master and layout.master[inst] != cell)
+        chained = sorted(inst for inst in spares if inst in on_chains)
+        for count, what, first in ((len(unlisted), "in the layout but not in the map", unlisted[:1]),
+                                   (len(absent), "in the map but not in the layout", absent[:1]),
+                                   (len(recast), "of another cell than mapped", recast[:1]),
+                                   (len(chained), "on a chain", chained[:1])):
+            if count:
+                spare_problems.append(f"{count} spares {what}, first {first[0]}")
+    if spare_problems:
+        detail = "; ".join(spare_problems)
+    elif spares_path:
+        flops = sum(1 for cell, group in spares.values() if REGISTER.match(cell))
+        detail = (f"{len(spares)} spares in {len({group for cell, group in spares.values()})} groups, {flops} of them "
+                  f"flops, each in the layout with its mapped cell and on no chain")
+    else:
+        detail = "no spare map, and no spare_* instance in the layout"
+    verdict("spares", not spare_problems, detail)
+
+    # Every register in exactly one class
+    # Scan flops and lockup latches are on the chains, and the scan swap keeps
+    # the synchronizer first stages plain. DFFASRHQNx1 has no scan twin, so the
+    # reset synchronizers stay plain as well, known by their reset from a port.
+    # Spare flops are plain too, and only the spare map may account for them.
     mapped = Counter(row["instance"] for rows in chains.values() for row in rows[1:-1] if not row["lockup"])
-    scan_flops = {inst for inst, master in layout.master.items() if SCAN_FLOP.match(master)} - first_stages
-    missing = sorted(scan_flops - set(mapped))
-    twice = sorted(inst for inst, count in mapped.items() if count > 1)
-    verdict("coverage", not missing and not twice,
-            f"{len(scan_flops)} scan flops in the layout, {len(mapped)} on the chains"
-            + (f"; {len(missing)} on none, first {missing[0]}" if missing else "")
-            + (f"; {len(twice)} on two, first {twice[0]}" if twice else ""))
+    latched = Counter(row["instance"] for rows in chains.values() for row in rows[1:-1] if row["lockup"])
+    classes = {name: [] for name in ("scan", "lockup", "first", "reset", "spare", "none")}
+    for inst, master in sorted(layout.master.items()):
+        if not REGISTER.match(master):
+            continue
+        if inst in mapped and SCAN_FLOP.match(master):
+            kind = "scan"
+        elif inst in latched and LOCKUP.match(master):
+            kind = "lockup"
+        elif inst in first_stages:
+            kind = "first"
+        elif layout.is_reset_synchronizer(inst):
+            kind = "reset"
+        elif spares.get(inst, ("",))[0] == master and inst not in on_chains:
+            kind = "spare"
+        else:
+            kind = "none"
+        classes[kind].append(f"{inst} ({master})")
+    twice = sorted(inst for inst, count in (mapped + latched).items() if count > 1)
+    registers = sum(len(members) for members in classes.values())
+    verdict("coverage", not classes["none"] and not twice,
+            f"{registers} registers in the layout: {len(classes['scan'])} scan flops and {len(classes['lockup'])} "
+            f"lockup latches on the chains, {len(classes['first'])} synchronizer first stages, "
+            f"{len(classes['reset'])} reset synchronizer stages, {len(classes['spare'])} spare flops"
+            + (f"; {len(classes['none'])} in no class, first {classes['none'][0]}" if classes["none"] else "")
+            + (f"; {len(twice)} on two chains, first {twice[0]}" if twice else ""))
 
     # The map must be the layout's own
     differences = []
@@ -398,10 +521,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--map", required=True, help="chain and phase map")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
+    parser.add_argument("--spares", help="spare map of the layout, required once it has spare_* instances")
     arguments = parser.parse_args()
 
     failures = 0
-    for name, passed, detail in check_chains(arguments.map, arguments.def_path):
+    for name, passed, detail in check_chains(arguments.map, arguments.def_path, arguments.spares):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         failures += not passed
     print(f"{failures} failed" if failures else "chain targets met")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan targets."""
+"""Holds a placed DEF, the finished layout's DEF and the flow's settings to the floorplan targets."""
 
 import argparse
 import math
@@ -20,9 +20,11 @@ SOUTH_ORIENTS = {"N", "FN"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_NETS = {"VDD", "VSS"}
-# Placement comes before the clock tree and the hold buffers, which take the
-# last few points of the 63% target.
-UTILIZATION_TOLERANCE = 0.04
+# The 63% target holds for the finished layout, with its clock tree, hold
+# buffers and spares, so the placed figure is only reported.
+UTILIZATION_TOLERANCE = 0.01
+# The kit's spacer cells, which fill the rows and are left out of utilization
+SPACERS = ("FILLER", "DECAP")
 ASPECT_TOLERANCE = 0.02
 # A soft blockage must cover most of every channel between two macros of a row.
 CHANNEL_COVER = 0.5
@@ -108,6 +110,31 @@ def read_def(path):
     return design
 
 
+def read_components(path):
+    """Units, die and (instance, master) of each component, line by line, for a DEF too large to read whole."""
+    dbu = die = None
+    components = []
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                dbu = float(words[3])
+            elif words[0] == "DIEAREA":
+                die = [float(word) for word in words if re.match(r"^-?\d+$", word)][:4]
+            elif words[0] == "COMPONENTS":
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and words[0] == "-":
+                components.append((words[1].replace("\\", ""), words[2]))
+    if dbu is None or die is None or len(die) != 4 or not components:
+        raise ValueError(f"{path}: no units, die area or components")
+    return dbu, die, components
+
+
 def rotate(width, height, orient):
     return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
 
@@ -115,6 +142,7 @@ def rotate(width, height, orient):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--layout-def", required=True, help="DEF of the finished layout, spares included")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--sources", required=True, help="feed points written by the grid stage")
     parser.add_argument("--config", required=True, help="sign-off configuration with [power] sources")
@@ -140,7 +168,7 @@ def main():
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
 
-    # Utilization and aspect ratio
+    # Placed instances
     target = float(settings["target_utilization"])
     macros = []
     cells = []
@@ -153,16 +181,44 @@ def main():
         if x is None:
             unplaced += 1
             continue
-        if master.startswith(("FILLER", "DECAP")):
+        if master.startswith(SPACERS):
             continue
         width, height = rotate(*sizes[master], orient)
         box = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
         area += width * height
         (macros if master.startswith("fakeram") else cells).append((name, master, box, orient))
-    utilization = area / (core_width * core_height)
     verdict("placed", unplaced == 0, f"{unplaced} instances unplaced")
-    verdict("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-            f"{100 * utilization:.1f}% of the core, target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    print(f"INFO placed_utilization: {100 * area / (core_width * core_height):.1f}% of the core on the placed DEF, "
+          f"before the clock tree, hold repair and spares, not judged")
+
+    # Utilization counted as sign-off counts it: every instance but the spacers
+    # over the core, so logic, tie and tap cells, spares and macros all count.
+    try:
+        layout_dbu, layout_die, layout_components = read_components(arguments.layout_def)
+    except (OSError, ValueError) as error:
+        verdict("utilization", False, f"finished layout unreadable: {error}")
+    else:
+        layout_die = [value / layout_dbu for value in layout_die]
+        layout_core = (layout_die[2] - layout_die[0] - 2 * margin) * (layout_die[3] - layout_die[1] - 2 * margin)
+        layout_area = 0.0
+        spares = 0
+        missing = set()
+        for name, master in layout_components:
+            if master not in sizes:
+                missing.add(master)
+                continue
+            if master.startswith(SPACERS):
+                continue
+            layout_area += sizes[master][0] * sizes[master][1]
+            spares += name.startswith("spare_")
+        if missing:
+            verdict("views", False, f"{len(missing)} masters of the finished layout in no LEF, first {sorted(missing)[0]}")
+        utilization = layout_area / layout_core
+        verdict("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                f"{100 * utilization:.1f}% of the core on the finished layout, {spares} spares included, "
+                f"target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f} point")
+
+    # Aspect ratio
     aspect = core_height / core_width
     wanted_aspect = float(settings["aspect_ratio"])
     verdict("aspect", abs(aspect - wanted_aspect) <= ASPECT_TOLERANCE,

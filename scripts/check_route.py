@@ -56,6 +56,7 @@ def failing_paths(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="viola_hpr")
+    parser.add_argument("--log", default="route.log", help="the stage's log, with its last slack report")
     parser.add_argument("route_dir")
     parser.add_argument("pending")
     args = parser.parse_args()
@@ -94,7 +95,7 @@ def main():
             print("PASS: no slew, capacitance or fanout violator in limits.rpt")
 
         # Setup and hold
-        log = open(path("route.log")).read()
+        log = open(path(args.log)).read()
         misses = slack_findings(log, hold=True)
         for item, slack, endpoint in misses:
             findings.append(("slack", item, f"{slack} ps at {endpoint}"))

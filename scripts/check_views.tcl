@@ -1,5 +1,6 @@
 # Reads the views of the block back: the netlist, the LEF abstract, the chain map,
-# the GDS and the manifest. The Liberty models are read in scripts/check_view_models.tcl.
+# the GDS and the manifest. The Liberty models are read in scripts/check_view_models.tcl
+# and the spare map in scripts/check_spare_map.tcl.
 
 source [file dirname [info script]]/views_common.tcl
 set dir $::env(VIEWS_BUILD)
@@ -11,7 +12,7 @@ set chains_per_phase 8
 set chain_map $dir/${top}_chains.tsv
 set chain_summary $dir/${top}_chains.txt
 set manifest $dir/MANIFEST.tsv
-set views [list $dir/$top.v $dir/$top.lef $dir/$top.gds $chain_map $chain_summary]
+set views [list $dir/$top.v $dir/$top.lef $dir/$top.gds $chain_map $chain_summary $dir/${top}_spares.tsv]
 require_files [concat $views $manifest]
 
 # Ports of the netlist, and its scan flops and lockup latches

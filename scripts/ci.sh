@@ -55,13 +55,13 @@ for name in "${steps[@]}"; do
     case $name in
         lint)        step lint make lint ;;
         function)    step function signoff run signoff/viola_hpr.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci-function ;;
-        flow)        step flow make route THREADS="$THREADS" || flow_failed=1 ;;
+        flow)        step flow make spares THREADS="$THREADS" || flow_failed=1 ;;
         slack)       step slack python3 scripts/check_slack.py --scene func/SS build/flow/place/place.log signoff/pending ;;
         routed)      after_route routed make check_route THREADS="$THREADS" ;;
         equiv)       step equiv make equiv THREADS="$THREADS" ;;
         equiv_route) after_route equiv_route make equiv_route THREADS="$THREADS" ;;
         early)       step early make early ;;
-        floorplan)   step floorplan make check_floorplan ;;
+        floorplan)   after_route floorplan make check_floorplan ;;
         *)           echo "unknown step $name"; failed=$((failed + 1)); failures+=("$name") ;;
     esac
 done

@@ -10,6 +10,7 @@ import sys
 KINDS = [
     ("_chains.tsv", "chain and phase map"),
     ("_chains.txt", "chain summary and shift protocol"),
+    ("_spares.tsv", "spare cell map"),
     (".gds", "layout"),
     (".lef", "abstract"),
     (".lib", "timing model"),

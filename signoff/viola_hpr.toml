@@ -10,7 +10,7 @@ variant = "func"
 
 [files]
 synth = "build/flow/synth/viola_hpr.v"
-def = "build/flow/route/viola_hpr.def"
+def = "build/flow/spares/viola_hpr.def"
 gds = "build/flow/final/viola_hpr.gds"
 
 # Modes, the main one first
@@ -119,3 +119,9 @@ reason = "request and acknowledge of the AHB handshake, and the core reset seen 
 scheme = "qualified"
 from = ["u_ahb.xop_q", "u_ahb.xoffset_q", "u_ahb.xwdata_q", "u_ahb.data_reg", "u_config.xerror_q", "u_config.xrdata_q", "u_config.xrdata_wide_q"]
 reason = "held by the handshake until the synchronized request or acknowledge takes it"
+
+# Release 1.1 adds only the spare cells and their tie wiring to release 1.0's
+# routed layout, rebuilt from its commit by make base_release.
+[frozen]
+start = "build/release-1.0/flow/route/viola_hpr.def"
+keep = ["pins", "pin_order", "outline", "placement"]
