@@ -383,6 +383,7 @@ abstract                         ``viola_hpr.lef``                  the routed d
 netlist                          ``viola_hpr.v``                    the routed database, with the chain map
 chain and phase map              ``viola_hpr_chains.tsv``           the routed database, with the netlist
 chain summary and shift protocol ``viola_hpr_chains.txt``           the chain map and the shift models' clocks
+spare cell map                   ``viola_hpr_spares.tsv``           the finished database
 parasitics, per corner           ``viola_hpr_{SS,TT,FF}.spef``      the routed database
 func timing models               ``viola_hpr_{SS,TT,FF}.lib``       netlist, parasitics and func constraints
 shift timing models              ``viola_hpr_shift_{SS,FF}.lib``    netlist, parasitics and shift constraints
@@ -424,10 +425,79 @@ and of each model with the ports of the netlist, and checks that each model
 has both supply pins and that every pin is related to them. It fails unless
 every output's clock-to-output, early and late, falls from the slow to the
 fast corner, the shift models carry the scan arcs of all 32 chains, the chain
-map agrees with the netlist and the summary lists every chain, the GDS has the
-LEF's top cell and outline, and every file matches its manifest row. It must
-also refuse a copy of the views whose FF shift model has lost its ground pin,
-and for that fault alone. On route-02 every view passes.
+map agrees with the netlist and the summary lists every chain, the spare map
+agrees with the netlist and the DEF (`Spare cells`_), the GDS has the LEF's
+top cell and outline, and every file matches its manifest row. It must also
+refuse a copy of the views whose FF shift model has lost its ground pin, and
+for that fault alone. On route-02 every view passes.
+
+Spare cells
+===========
+
+Release 1.1 adds 69 groups of spare cells to the routed layout, so that a late
+fix can be made in the metal layers alone. The groups lie on a regular grid
+over the standard-cell rows at a pitch of 32 um, centred on the core. A grid
+point that falls on a macro or its halo moves to the nearest row, and each
+group takes the free sites nearest its point. The spares stage measures every
+fourth row at 1 um steps, and no point of them is more than 25 um from a group
+centre (23.2 um at the farthest, at x 123.0, y 92.2). The spares take
+197 um\ :sup:`2`, 0.98% of the 20,125 um\ :sup:`2` of cells in the routed
+block. These figures are from the stage's log, ``build/flow/spares/spares.log``.
+
+Every group holds the same 21 cells, all RVT. The reasons for the choice are
+in the Spare cells section of ``doc/spec.rst``.
+
+============== ============================================= =========
+kind           cells                                         per group
+============== ============================================= =========
+inverters      ``INVx1`` (two), ``INVx4``                    3
+buffers        ``BUFx2``, ``BUFx4``                          2
+gates          ``NAND2x1`` (two), ``NOR2x1`` (two),          10
+               ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+               ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``
+flops          ``DFFHQNx1`` (two), ``DFFASRHQNx1``           3
+clock gate     ``ICGx1``                                     1
+tie cells      ``TIEHIx1``, ``TIELOx1``                      2
+============== ============================================= =========
+
+The cells of group NN are named ``spare_gNN_<cell>_<k>``, with the cell's name
+short of ``_ASAP7_75t_R`` and k counting from 0. Its tie cells
+``spare_gNN_tie_high`` and ``spare_gNN_tie_low`` drive the nets
+``spare_gNN_high`` and ``spare_gNN_low``. Every input of a spare is on its own
+group's tie nets, ``RESETN`` and ``SETN`` on the high one and all others,
+clock pins included, on the low one. The outputs are open, and every spare is
+FIXED in the DEF.
+
+The spare map view, ``build/views/viola_hpr_spares.tsv``, lists each spare and
+tie cell with its cell, group, lower left corner in um and orientation, as read
+from the finished database. Its first line names the database, by its sha256,
+and the script that wrote it. ``make check_views`` reads the map back against
+the netlist view and the finished DEF. It fails unless every row is an instance
+of its cell at its place and orientation in both, every spare of the netlist
+and of the DEF is listed, every group holds the same cells, each input is on
+its own group's tie net, each tie net has its own tie cell as its only driver
+and no loads outside the group, no output drives a net and no clock pin of a
+spare is on a clock net. It must also refuse a map in which one spare flop sits
+a site east of its place, and for that row alone. ``make check_spares`` runs
+this part and its bad case without the other views. On the layout of the
+spares stage the map passes with 1,449 cells and 138 tie nets.
+
+Metal-only changes
+------------------
+
+A metal-only change joins spares to the logic through the routing layers and
+their vias alone. Those are M1 wires outside the cells up to M7 and V0 to V6.
+M8 and M9 carry the power grid and stay as they are, and so do the cells and
+their places. Sign-off's frozen check, run with ``keep = base_layers`` against
+the signed-off layout, proves that. The changed netlist must also be proved
+equivalent to the changed RTL.
+
+A spare flop or clock gate that a change uses needs its clock pin taken off
+``spare_gNN_low`` and joined to a leaf of the clock tree near it. The spare
+flops are not scan flops, so such a flop is outside the scan chains, and test
+coverage of it is lost until the next full release puts it on a chain
+(``doc/scan.rst``). The spare check of ``make check_views`` takes every spare
+to be unused, so it refuses a layout in which a change has used one.
 
 Sign-off
 ========

@@ -99,7 +99,11 @@ database walk that wrote the map, and fails unless:
 * the chains hold scan flops and lockup latches only, and no synchronizer
   first stage (a flop on an ungated clock that samples logic of the other
   clock's registers and feeds one flop of its own clock),
-* every scan flop is on exactly one chain, and
+* every register of the layout is in exactly one class: a scan flop or
+  lockup latch on a chain, a synchronizer first stage, a stage of a reset
+  synchronizer (``DFFASRHQNx1``, which has no scan twin), or a spare flop
+  listed in the spare map with its cell (``--spares``), and a layout with
+  ``spare_*`` instances but no map fails,
 * the map agrees with the layout link by link, in phase and polarity.
 
 ``make scan_sim`` shifts through every chain in gate simulation, on the
@@ -139,8 +143,32 @@ chain 13 takes its scan input from a tie low
 (``tests/cases/tied_scan_in.py``), so the chain's flops never toggle, and the
 shift simulation must fail on the toggle count.
 
+``make chains_cases`` shows that the register classes refuse bad inputs: a
+spare map without one spare flop, a finished DEF in which a spare flop has
+been renamed, and the finished layout checked without its map each fail on
+``spares`` and ``coverage``.
+
 A later stage is checked the same way, with ``SCAN_DB``, ``SCAN_DEF`` and
 ``CHAIN_MAP`` pointing at its database, DEF and a map of its own.
+
+Spare flops
+===========
+
+Each of the 69 spare groups holds two ``DFFHQNx1`` and one ``DFFASRHQNx1``
+(the Spare cells section of ``doc/spec.rst``). They are plain flops with the
+clock pin tied low, so they are in no chain and no clock tree, and the chain
+check accounts for them by the spare map rather than as scan flops.
+
+A metal-only fix that uses a spare flop joins its clock pin to a leaf net of
+the clock tree nearby and its D pin to the new logic. The flop is then a
+functional register that scan can neither load nor observe, so the stuck-at
+faults in its input cone and of the flop itself are not tested, and the
+logic that it drives is controlled only through functional cycles in capture.
+The fix should therefore use as few spare flops as it can, and the next full
+release swaps them into scan flops and stitches them in. The new clock load
+also changes the leaf net's delay by a few picoseconds, so the fix is timed
+again in every mode, and the chain check and shift simulation are run on the
+changed netlist, which must still pass, since the chains are not touched.
 
 Shift power window
 ==================

@@ -663,6 +663,64 @@ The two update units sit side by side at the die centre, with the bank output
 registers beside the banks, so that the one-cycle loop is short and only
 registered data crosses the die.
 
+Spare cells
+===========
+
+The layout carries 69 groups of spare cells, so that a late fix in function
+or timing can be made in the metal layers alone. Every group holds the same
+21 cells, all RVT:
+
+=================== ============== ======= =========================================
+cell                kind           a group in all
+=================== ============== ======= =========================================
+INVx1, INVx4        inverter       2, 1    138, 69
+BUFx2, BUFx4        buffer         1, 1    69, 69
+NAND2x1             2-input NAND   2       138
+NOR2x1              2-input NOR    2       138
+AOI21x1, AOI22x1    AND-OR-invert  1, 1    69, 69
+OAI21x1, OAI22x1    OR-AND-invert  1, 1    69, 69
+XOR2x2, XNOR2x2     XOR, XNOR      1, 1    69, 69
+DFFHQNx1            flop           2       138
+DFFASRHQNx1         flop, reset    1       69
+ICGx1               clock gate     1       69
+TIEHIx1, TIELOx1    tie cells      1, 1    69, 69
+=================== ============== ======= =========================================
+
+Synthesis builds most of the logic from inverters and AND-OR forms (AO32,
+OA332 and AO221 alone are a quarter of the 96,028 synthesized cells), and a
+small fix is most often a missing term, an inversion or a changed compare. An
+AOI or OAI with an inverter makes any of those forms of that size, NAND and
+NOR make the rest, and XOR and XNOR serve the compares and the checksum
+adjustment. Two drive strengths of inverter and buffer cover a weak driver or
+a short path. The flops are the two kinds that the RTL infers: DFFHQNx1 for
+every register (their resets are synchronous) and DFFASRHQNx1 for the reset
+synchronizers. The clock gate is the one behind the ``clock_gate`` wrapper, so
+that a fix can add a gated register group.
+
+Each group ties its inputs to its own tie cells, never to a rail. Clock, data
+and enable pins go to tie-low and the active-low set and reset pins of
+DFFASRHQNx1 to tie-high, so every spare flop and clock gate is idle. Outputs
+are left open. Spare instances are named ``spare_gNN_CELL_K`` and the tie cells
+``spare_gNN_tie_high`` and ``spare_gNN_tie_low`` for group NN. The combinational
+spares, the clock gate and the tie cells are dont_touch. The flops are not,
+because the clock tree builder stops at a dont_touch flop. All spares are
+placed fixed, and they go in after the last repair, so no repair can remove or
+move them.
+
+The spare flops are in no scan chain and no clock tree. A fix that uses one
+joins its clock pin to a leaf net of the clock tree close by, which the router
+does in metal, and the flop is then not observable by scan. The scan notes say
+what that costs.
+
+The groups sit on a square grid over the standard-cell rows, at a 32 um pitch,
+so that no point of the rows is more than 25 um from a group centre. Grid
+points that fall on a macro or its halo move to the nearest row. The 69 groups
+take 197 um\ :sup:`2`, 0.98% of the 20,125 um\ :sup:`2` of standard cells, and
+are put into the filler space of the routed layout with only their tie wiring
+added, so the cells, pins and outline of release 1.0 stay where they were.
+The flow and the run record give the choice between this and placing the
+groups before detailed placement.
+
 Power grid and IR drop
 ======================
 
