@@ -140,11 +140,21 @@ $(BASE_DEF):
 	  > $(BASE_BUILD)/make.log 2>&1 || { tail -n 20 $(BASE_BUILD)/make.log; exit 1; }
 	@echo "base_release: $(BASE_RELEASE) routed, DEF sha256 $$(sha256sum $@ | cut -c1-8)"
 
+# Sign-off's frozen check of the finished layout against release 1.0's. It
+# runs alone, after the variants: in both of them it took the memory of make
+# signoff past the machine's 47 GB, and the kernel stopped a variant.
+.PHONY: frozen
+frozen: $(BASE_DEF) $(LAYOUT_DEF)
+	@mkdir -p build/signoff
+	signoff run signoff/$(TOP)_frozen.toml --only frozen --out build/signoff/frozen > build/signoff/frozen.log 2>&1
+	@grep -A 6 '^[A-Z/]* *frozen ' build/signoff/frozen.log
+	@grep -q '^PASS  frozen ' build/signoff/frozen.log
+
 # Sign-off from a clean build: release 1.0's layout where it is missing, the
 # flow to GDS, the sign-off command on the func and shift variants side by
-# side, each recorded, and the project's own checks while they run. Every
-# step runs, and the target fails at the end if any of them failed or a
-# variant ended other than SIGNOFF PASS.
+# side, each recorded, and the project's own checks while they run, then the
+# frozen check. Every step runs, and the target fails at the end if any of
+# them failed or a variant ended other than SIGNOFF PASS.
 SIGNOFF_JOBS ?= 7
 # A release run gives --release in place of --record: it fails on an open
 # item and compares its figures with those that the last recorded run wrote.
@@ -163,6 +173,7 @@ signoff:
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) frozen || { echo "signoff: frozen failed"; status=1; }; \
 	for variant in func shift; do \
 	  verdict=$$(tail -n 1 build/signoff/full_$$variant.log); echo "signoff $$variant: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \

@@ -7,7 +7,8 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
 plan added the cases S1 to S5. Each row gives the failing case, its severity,
 the fix that went into the plan or the specification, and the test or run that
-covers it. Rows marked M come from the Murphi models (``make model``).
+covers it. Rows marked M come from the Murphi models (``make model``). Row
+V1 comes from a later reading of release 1.0's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,12 @@ covers it. Rows marked M come from the Murphi models (``make model``).
      - Kept as counted drops, as a DHCP client and an ARP cache do; the
        transaction ID rule never accepts an answer to an earlier exchange.
      - Message model; bench run ``protocol`` (every unexpected row).
+   * - V1
+     - The floorplan check measured utilization on the placed DEF (61.3% on
+       release 1.0) and accepted anything within 4 points of 63%, so a
+       finished layout at 59.5% or 66.5% would have passed as 63%.
+     - minor
+     - The check measures the finished layout, spares included, and allows
+       one point. The placed figure is a report only.
+     - ``make check_floorplan`` (63.2% on release 1.1); ``make
+       floorplan_cases`` (a copy without one bank, 61.3%, refused).

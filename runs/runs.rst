@@ -22,4 +22,7 @@ margin-4     a681260+   sign-off      +14.3     0         +5.3   n/a        0   
 closure-1    b1ba18a    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-closure.rst
 closure-2    c1777b1    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-closure.rst
 release-1.0  c1777b1    sign-off      +6.9      0         +9.1   0          0      47,434      2026-12-26-closure.rst
+spares-plc   b4ea062+   routing       +8.3      0         +7.6   0          n/a    n/a         2026-12-27-spares.rst
+spares-fill  b4ea062    routing       +0.9      0         +9.3   0          0      47,631      2026-12-27-spares.rst
+spares-1     06d6b12    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================

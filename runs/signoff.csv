@@ -8,7 +8,7 @@ viola_hpr-func,bench_shift_power_start_ns,18999
 viola_hpr-func,bench_shift_start_ns,8000
 viola_hpr-func,bench_workload_end_ns,6623.2
 viola_hpr-func,bench_workload_start_ns,5243.8
-viola_hpr-func,cell_area_um2,20124.7
+viola_hpr-func,cell_area_um2,20321.9
 viola_hpr-func,core_area_um2,75355.8
 viola_hpr-func,die_area_um2,77812
 viola_hpr-func,excepted_endpoints,1532
@@ -16,11 +16,11 @@ viola_hpr-func,exceptions,18
 viola_hpr-func,hold_slack_ns,0.009089
 viola_hpr-func,max_delays_ns,2.6897
 viola_hpr-func,period_ns,0.6897
-viola_hpr-func,power_mw,241.213
-viola_hpr-func,setup_slack_ns,0.006927
+viola_hpr-func,power_mw,241.216
+viola_hpr-func,setup_slack_ns,0.008322
 viola_hpr-func,synth_cells,96028
 viola_hpr-func,timed_endpoints,203439
-viola_hpr-func,wire_length_um,1.47792e+06
+viola_hpr-func,wire_length_um,1.47881e+06
 viola_hpr-shift,bench_latency_cycles,27
 viola_hpr-shift,bench_requests_per_cycle,2
 viola_hpr-shift,bench_requests_per_cycle_random,1.856

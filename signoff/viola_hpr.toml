@@ -120,8 +120,3 @@ scheme = "qualified"
 from = ["u_ahb.xop_q", "u_ahb.xoffset_q", "u_ahb.xwdata_q", "u_ahb.data_reg", "u_config.xerror_q", "u_config.xrdata_q", "u_config.xrdata_wide_q"]
 reason = "held by the handshake until the synchronized request or acknowledge takes it"
 
-# Release 1.1 adds only the spare cells and their tie wiring to release 1.0's
-# routed layout, rebuilt from its commit by make base_release.
-[frozen]
-start = "build/release-1.0/flow/route/viola_hpr.def"
-keep = ["pins", "pin_order", "outline", "placement"]
