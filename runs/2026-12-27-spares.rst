@@ -175,9 +175,11 @@ wire length                    1,477,920 um   1,478,811 um
 
 Setup gained 1.4 ps. The paths were not read in this run, so the cause is
 not known. The only change near a path is the rerouting of 183 neighbours of
-the tie nets. The shift variant's second run had passed 25 checks, slack, frozen,
-power and drop among them, and was still in its timing audits when this
-record was written.
+the tie nets. The shift variant's second run ended SIGNOFF PASS with 29 checks, the frozen
+check among them, with the same slacks and a shift-window drop of 0.18% on
+VDD and 0.20% on VSS at 27.4 mW, as in release 1.0, and recorded its figures
+too. Both variants therefore pass on this layout, but in two starts of
+``make signoff`` rather than one.
 
 The frozen check now runs once, by itself, after the variants (``make
 frozen``, ``signoff/viola_hpr_frozen.toml``), so that the variants carry the

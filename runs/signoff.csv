@@ -30,7 +30,7 @@ viola_hpr-shift,bench_shift_power_start_ns,18999
 viola_hpr-shift,bench_shift_start_ns,8000
 viola_hpr-shift,bench_workload_end_ns,6623.2
 viola_hpr-shift,bench_workload_start_ns,5243.8
-viola_hpr-shift,cell_area_um2,20124.7
+viola_hpr-shift,cell_area_um2,20321.9
 viola_hpr-shift,core_area_um2,75355.8
 viola_hpr-shift,die_area_um2,77812
 viola_hpr-shift,excepted_endpoints,1532
@@ -38,8 +38,8 @@ viola_hpr-shift,exceptions,18
 viola_hpr-shift,hold_slack_ns,0.009089
 viola_hpr-shift,max_delays_ns,2.6897
 viola_hpr-shift,period_ns,0.6897
-viola_hpr-shift,power_mw,27.4003
-viola_hpr-shift,setup_slack_ns,0.006927
+viola_hpr-shift,power_mw,27.401
+viola_hpr-shift,setup_slack_ns,0.008322
 viola_hpr-shift,synth_cells,96028
 viola_hpr-shift,timed_endpoints,203439
-viola_hpr-shift,wire_length_um,1.47792e+06
+viola_hpr-shift,wire_length_um,1.47881e+06
