@@ -6,6 +6,10 @@ These notes are for the chip team that places two ``viola_hpr`` blocks beside
 the generator's port parsers and frame editors. The ports and registers are in
 ``doc/interface.rst`` and the function in ``doc/spec.rst``. Every figure here
 is from the routed layout route-02 and names the run or the view that gave it.
+Release 1.1 adds spare cells to that layout and changes nothing else (`Spare
+cells`_); its clean sign-off run spares-2 reads the same power, drop, clock
+and timing figures. Where a figure of the hand-off views differs in release
+1.1, both are given.
 
 Placement in the chip
 =====================
@@ -154,7 +158,8 @@ and frame editors, so the chip's tree balances its clock at the ``clk`` pin
 against the block's own tree. The port budgets allow that tree at most 380 ps
 of insertion delay and 60 ps of skew at every corner. ``make check_clock``
 reads on route-02, with extracted wires and nominal delays without derates
-(``runs/excerpts/check-clock.txt``):
+(``runs/excerpts/release-1.0/check-clock.txt``; spares-2 reads the same,
+``runs/excerpts/release-1.1/check-clock.txt``):
 
 ====== =========== ========= ============= =========
 corner latest (ps) mean (ps) earliest (ps) skew (ps)
@@ -319,10 +324,11 @@ In the generated files the clock's arrival at the reference register is a
 number. It is added to each input delay and taken off each output delay, the
 late arrival for setup at an input and for hold at an output, and the early
 one otherwise. The request inputs' setup budget of 276 ps, for example,
-becomes 602.13 ps at SS, where ``clk`` reaches its reference register 326.13 ps
-late. The arrivals differ with the corner, so the three files of a mode
-differ only in their budgets. Each file names its reference registers in a
-comment, and on route-02 the arrivals are (early and late, in ps):
+becomes 602.13 ps at SS on route-02, where ``clk`` reaches its reference
+register 326.13 ps late (605.01 ps and 329.01 ps in release 1.1). The arrivals
+differ with the corner, so the three files of a mode differ only in their
+budgets. Each file names its reference registers in a comment, and on
+route-02 the arrivals are (early and late, in ps):
 
 =========== ================ ================ ================
 clock       SS               TT               FF
@@ -335,11 +341,38 @@ scan_clk2   298.54, 350.43   219.39, 257.94   178.10, 206.51
 scan_clk3   347.81, 401.18   252.10, 291.37   200.74, 231.89
 =========== ================ ================ ================
 
+The reference register is the one nearest the clock's mean arrival, and many
+registers lie within a hundredth of a picosecond of it, each with its own
+spread between early and late. In release 1.1 the mean is the same, but
+another register came out nearest in nine of the eighteen places, and
+release 1.1's files give these arrivals where they differ from route-02's
+(spares-2, early and late, in ps):
+
+=========== ================ ================ ================
+clock       SS               TT               FF
+=========== ================ ================ ================
+clk         278.51, 329.01   215.00, 251.45   (as route-02)
+hclk        (as route-02)    122.75, 142.34   (as route-02)
+scan_clk0   312.50, 365.17   229.62, 267.37   184.71, 214.73
+scan_clk1   309.36, 364.31   (as route-02)    184.99, 214.63
+scan_clk2   (as route-02)    219.26, 258.07   (as route-02)
+scan_clk3   347.82, 401.18   (as route-02)    (as route-02)
+=========== ================ ================ ================
+
+The midpoint of early and late stays within 0.02 ps of route-02's everywhere,
+and ``clk`` at SS moves most: 2.88 ps earlier early and later late. Timed
+against release 1.1's files, the request and reply inputs and outputs of
+``clk`` keep 2.9 ps less setup margin than against release 1.0's (for
+example 20.19 ps in place of 23.39 ps at the request inputs), and the reply
+outputs 11.7 ps less (98.68 ps in place of 110.41 ps), since the new
+reference shares less of the tree with the reply registers. The data paths
+are the same to 0.01 ps (``runs/2026-12-27-spares.rst``).
+
 At an output our timer also credits each path with the part of the tree that
 its launching register shares with the reference register, as it removes
 clock reconvergence pessimism. That credit changes from path to path, and a
 number cannot carry it, so each output gets the credit of its own worst path
-(on route-02 from 4 to 44 ps). Its worst slack is then the one that our files
+(on route-02 from 4 to 44 ps, in release 1.1 from 4 to 40 ps). Its worst slack is then the one that our files
 give, and no path through it comes out below that. Where some outputs of an
 interface have another credit than the rest, they follow the interface's line
 with lines of their own.
@@ -355,8 +388,10 @@ constraint files. It fails unless the worst slack of every port group
 (requests, replies, AHB and scan, inputs and outputs apart, setup at SS and
 hold at FF) agrees within 1 ps, or neither file gives the group a constrained
 path. It must also refuse a copy of the func SS file in which the request
-inputs' setup budget is 10 ps later, and for that group alone. On route-02
-every group agrees within 0.01 ps.
+inputs' setup budget is 10 ps later, and for that group alone. On route-02,
+and on release 1.1's finished layout (spares-2,
+``runs/excerpts/release-1.1/check-sdc.txt``), every group agrees within
+0.01 ps.
 
 SRAM models
 ===========
@@ -429,7 +464,8 @@ map agrees with the netlist and the summary lists every chain, the spare map
 agrees with the netlist and the DEF (`Spare cells`_), the GDS has the LEF's
 top cell and outline, and every file matches its manifest row. It must also
 refuse a copy of the views whose FF shift model has lost its ground pin, and
-for that fault alone. On route-02 every view passes.
+for that fault alone. On route-02 every view passes, and so does every view
+of release 1.1 in spares-2 (``runs/excerpts/release-1.1/check-views.txt``).
 
 Spare cells
 ===========

@@ -262,8 +262,8 @@ Every figure in both variants' reports equals the run at ``b1ba18a``, and so
 does every check item's text, except the RTL simulation time and the build
 paths. ``runs/signoff.csv`` came out unchanged. The largest process peaked at
 16.8 GB, and the machine's used memory reached about 35 GB of 47 GB with the
-two variants and the own checks together. The excerpts in ``runs/excerpts``
-come from this run.
+two variants and the own checks together. The excerpts in
+``runs/excerpts/release-1.0`` come from this run.
 
 Release runs
 ============

@@ -135,8 +135,8 @@ The routed netlist with the spares is equivalent to the RTL (the flow's
 equivalence check, exit 0, with 853,888 fillers and taps dropped). The
 spares have no load, so the check has nothing of theirs to compare.
 
-Clean make signoff
-==================
+First make signoff (spares-1)
+=============================
 
 ``make signoff THREADS=8`` ran at commit ``06d6b12`` (run spares-1). The flow
 rebuilt every stage from synthesis in 12 minutes, with the routed DEF of
@@ -173,9 +173,21 @@ cell area                      20,125 um2     20,322 um2
 wire length                    1,477,920 um   1,478,811 um
 ============================== ============== ==============
 
-Setup gained 1.4 ps. The paths were not read in this run, so the cause is
-not known. The only change near a path is the rerouting of 183 neighbours of
-the tie nets. The shift variant's second run ended SIGNOFF PASS with 29 checks, the frozen
+Setup gained 1.4 ps, and not in the layout (the paths were read after the
+run, from its reports and release 1.0's). Release 1.0's worst path, from
+``rsp0_ready`` to the enable of reply slice 0's clock gate, has the same
+data and capture clock delays to 0.2 ps in both, but its input budget counts
+from another register: sign-off takes the register nearest the clock's mean
+arrival as the reference of the port budgets, and that was
+``u_state.g_lane[1].u_elastic.storage[4][42]`` at 332.9 ps in release 1.0
+and ``u_state.g_lane[0].stage[298]`` at 331.2 ps here, so the path gained
+1.7 ps (+6.9 to +8.6 ps). The worst path is now an internal one of lane 1's
+update stage (``update_record[60]`` to the elastic buffer, +8.3 ps; +8.4 ps
+in release 1.0). Against release 1.0's reference register, the worst setup
+slack would still be +6.9 ps. Many registers lie within a hundredth of a
+picosecond of the mean, so a change as small as that of the rerouted tie
+nets' neighbours can make another one the nearest (`Reference registers`_).
+The shift variant's second run ended SIGNOFF PASS with 29 checks, the frozen
 check among them, with the same slacks and a shift-window drop of 0.18% on
 VDD and 0.20% on VSS at 27.4 mW, as in release 1.0, and recorded its figures
 too. Both variants therefore pass on this layout, but in two starts of
@@ -183,15 +195,83 @@ too. Both variants therefore pass on this layout, but in two starts of
 
 The frozen check now runs once, by itself, after the variants (``make
 frozen``, ``signoff/viola_hpr_frozen.toml``), so that the variants carry the
-memory that they carried in release 1.0's clean runs. That change and a
-clean ``make signoff`` with it are left for the next run, and release 1.1's
-release run after it.
+memory that they carried in release 1.0's clean runs. Run spares-2 below is
+the clean ``make signoff`` with that change.
+
+Clean make signoff (spares-2)
+=============================
+
+``make signoff THREADS=8`` ran at commit ``34fe326``, alone on the machine,
+and ended with exit status 0 after 2 h 39 min (9,536 s). Its excerpts are in
+``runs/excerpts/release-1.1`` (written by ``scripts/signoff_excerpts.py``).
+
+* The flow rebuilt every stage from synthesis to the spares stage in
+  14 minutes, with release 1.0's routed DEF (``c4736e7b``) and the finished
+  DEF of spares-1 (``48f2c8fc``) again. Release 1.0's layout was already in
+  ``build/release-1.0`` from an earlier ``make base_release``.
+* Every own check passed: clock insertion and skew (339.2 / 260.8 /
+  220.5 ps and 54.6 / 38.2 / 36.2 ps at SS / TT / FF), cells (SLVT 3.52%,
+  hold buffers 3.86%, spares apart), floorplan (utilization 63.2% on the
+  finished layout), the four-state check, the views with the spare map and
+  their read-back, the constraints per mode, and the chain check and shift
+  simulation on the finished netlist (31,816 registers in their classes,
+  32,154 bits through the chains as mapped).
+* The func variant ended SIGNOFF PASS after 2 h 18 min and the shift variant
+  after 2 h 20 min, 28 checks each (the frozen check is no longer in the
+  variants, so it is not applicable there), and both recorded their figures:
+  ``runs/signoff.csv`` came out byte for byte as spares-1 wrote it, so every
+  figure equals spares-1's (setup +8.3 ps, hold +9.1 ps, 241.2 mW and
+  1.63 / 1.74% in func, 27.4 mW and 0.18 / 0.20% in shift, utilization
+  63.2%, cell area 20,321.9 um\ :sup:`2`, wire 1,478,811 um).
+* ``make frozen`` then ran the frozen check alone in 237 s: pins, pin order,
+  outline and placement with 0 changes, 1,449 cells added, none removed,
+  resized or moved, 321 nets rerouted.
+
+No process was stopped this time. The machine's used memory, read four
+times in the first 90 minutes, was at most 35 GB of 47 GB; the peak itself
+was not measured.
+
+Reference registers
+===================
+
+The constraints count every port budget from one register of each clock,
+the one nearest the clock's mean arrival, which sign-off's SDC helpers find
+at each corner (``constraints/functional.sdc``, ``constraints/shift.sdc``).
+The hand-off SDC files name it with its early and late arrival. Those of
+spares-2 name another register than release 1.0's in nine of the eighteen
+places (six clocks at three corners), while the midpoint of each
+reference's early and late arrival stays within 0.02 ps of release 1.0's:
+the nearest register is one of many within a hundredth of a picosecond of
+the mean, and the spread between its early and late arrival decides the
+budgets. At SS, ``clk`` moved from ``u_config.xrdata_wide_q[31]`` (281.39 ps
+early, 326.13 ps late) to ``g_lane[1].u_builder.s2_fields[0]`` (278.51 ps,
+329.01 ps).
+
+Our own check of the hand-off SDC (``make check_sdc``) times the port groups
+under both files. Against release 1.0's figures (run closure-2), the ``clk``
+port groups lost 2.9 ps at SS (request inputs 23.39 to 20.19 ps, reply
+inputs 10.31 to 7.43 ps, request outputs 200.93 to 198.04 ps, scan 3 to
+4 ps), and the reply outputs 11.7 ps (110.41 to 98.68 ps). Timing the reply
+outputs under both layouts' views with the same script showed the same
+launch and data path to 0.01 ps (``rsp1_data[100]`` from slice 1's
+``data[100]``, 552.93 ps); only the reference differs, 2.9 ps later and with
+8.9 ps less clock reconvergence credit, since the new reference register
+shares less of the tree with the reply slices. The ``hclk`` groups moved by
+0.3 ps or less. No group comes near its limit, but the budgets that the chip
+receives move by up to 2.9 ps, and the output credits by up to 9 ps, with a
+change that is not in the paths. The integration notes give both sets of
+arrivals. Counting from the mean itself, or from a fixed register, would
+keep them still; neither was tried.
+
 
 What failed or went unchecked
 =============================
 
-* No single ``make signoff`` ran both variants to the end, as said above, so
-  release 1.1 is not declared and release 1.0 stays the signed-off release.
+* spares-1 did not run both variants to the end in one ``make signoff``;
+  spares-2 did.
+* The cause of the reference registers' change was read from the paths and
+  the hand-off files, but which change of the layout moved the mean by the
+  hundredth of a picosecond that picked another register was not traced.
 * The placed way's sign-off timing was not measured (its run was stopped).
 * The grid's 25 um distance is measured on samples of every fourth row at
   1 um steps, not on every point of the rows.

@@ -25,4 +25,5 @@ release-1.0  c1777b1    sign-off      +6.9      0         +9.1   0          0   
 spares-plc   b4ea062+   routing       +8.3      0         +7.6   0          n/a    n/a         2026-12-27-spares.rst
 spares-fill  b4ea062    routing       +0.9      0         +9.3   0          0      47,631      2026-12-27-spares.rst
 spares-1     06d6b12    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
+spares-2     34fe326    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================
