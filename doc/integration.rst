@@ -341,10 +341,11 @@ scan_clk2   298.54, 350.43   219.39, 257.94   178.10, 206.51
 scan_clk3   347.81, 401.18   252.10, 291.37   200.74, 231.89
 =========== ================ ================ ================
 
-The reference register is the one nearest the clock's mean arrival, and many
-registers lie within a hundredth of a picosecond of it, each with its own
-spread between early and late. In release 1.1 the mean is the same, but
-another register came out nearest in nine of the eighteen places, and
+The reference register is the one nearest the clock's mean arrival. With
+some 31,600 registers on ``clk``, others lie close to it, each with its own
+spread between early and late. In release 1.1 another register came out
+nearest in nine of the eighteen places, with the midpoint of its early and
+late arrival within 0.02 ps of route-02's reference everywhere, and
 release 1.1's files give these arrivals where they differ from route-02's
 (spares-2, early and late, in ps):
 
@@ -359,8 +360,7 @@ scan_clk2   (as route-02)    219.26, 258.07   (as route-02)
 scan_clk3   347.82, 401.18   (as route-02)    (as route-02)
 =========== ================ ================ ================
 
-The midpoint of early and late stays within 0.02 ps of route-02's everywhere,
-and ``clk`` at SS moves most: 2.88 ps earlier early and later late. Timed
+Of these, ``clk`` at SS moves most: 2.88 ps earlier early and later late. Timed
 against release 1.1's files, the request and reply inputs and outputs of
 ``clk`` keep 2.9 ps less setup margin than against release 1.0's (for
 example 20.19 ps in place of 23.39 ps at the request inputs), and the reply
@@ -372,8 +372,8 @@ At an output our timer also credits each path with the part of the tree that
 its launching register shares with the reference register, as it removes
 clock reconvergence pessimism. That credit changes from path to path, and a
 number cannot carry it, so each output gets the credit of its own worst path
-(on route-02 from 4 to 44 ps, in release 1.1 from 4 to 40 ps). Its worst slack is then the one that our files
-give, and no path through it comes out below that. Where some outputs of an
+(on route-02 from 4 to 44 ps, in release 1.1 from 4 to 40 ps). Its worst
+slack is then the one that our files give, and no path through it comes out below that. Where some outputs of an
 interface have another credit than the rest, they follow the interface's line
 with lines of their own.
 

@@ -184,9 +184,9 @@ and ``u_state.g_lane[0].stage[298]`` at 331.2 ps here, so the path gained
 1.7 ps (+6.9 to +8.6 ps). The worst path is now an internal one of lane 1's
 update stage (``update_record[60]`` to the elastic buffer, +8.3 ps; +8.4 ps
 in release 1.0). Against release 1.0's reference register, the worst setup
-slack would still be +6.9 ps. Many registers lie within a hundredth of a
-picosecond of the mean, so a change as small as that of the rerouted tie
-nets' neighbours can make another one the nearest (`Reference registers`_).
+slack would still be +6.9 ps. Many registers lie close to the mean, so a
+change as small as that of the rerouted tie nets' neighbours can make
+another one the nearest (`Reference registers`_).
 The shift variant's second run ended SIGNOFF PASS with 29 checks, the frozen
 check among them, with the same slacks and a shift-window drop of 0.18% on
 VDD and 0.20% on VSS at 27.4 mW, as in release 1.0, and recorded its figures
@@ -231,6 +231,21 @@ No process was stopped this time. The machine's used memory, read four
 times in the first 90 minutes, was at most 35 GB of 47 GB; the peak itself
 was not measured.
 
+Release run (release-1.1)
+=========================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran at commit ``34fe326``
+in a clean clone with an empty build, alone on the machine, and ended with
+exit status 0 after 2 h 11 min (7,845 s). It rebuilt release 1.0's routed
+layout from commit ``c1777b1`` (DEF ``c4736e7b``), then the flow (routed DEF
+``c4736e7b``, finished DEF ``48f2c8fc``), and every own check passed. Both
+variants ended SIGNOFF PASS under the release bars, 29 checks each with the
+record check among them (24 of 24 figures within 2% of ``runs/signoff.csv``;
+every slack, power and drop figure equal to spares-2's), and the frozen check
+that ran after them passed again (229 s); see
+``runs/excerpts/release-1.1/signoff-release-verdict.txt``. Release 1.1 is declared at ``34fe326``;
+release 1.0 stays buildable from ``c1777b1``.
+
 Reference registers
 ===================
 
@@ -241,9 +256,9 @@ The hand-off SDC files name it with its early and late arrival. Those of
 spares-2 name another register than release 1.0's in nine of the eighteen
 places (six clocks at three corners), while the midpoint of each
 reference's early and late arrival stays within 0.02 ps of release 1.0's:
-the nearest register is one of many within a hundredth of a picosecond of
-the mean, and the spread between its early and late arrival decides the
-budgets. At SS, ``clk`` moved from ``u_config.xrdata_wide_q[31]`` (281.39 ps
+the nearest register is one of many close to the mean (how many lie within
+a hundredth of a picosecond was not counted), and the spread between its
+early and late arrival decides the budgets. At SS, ``clk`` moved from ``u_config.xrdata_wide_q[31]`` (281.39 ps
 early, 326.13 ps late) to ``g_lane[1].u_builder.s2_fields[0]`` (278.51 ps,
 329.01 ps).
 

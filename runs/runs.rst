@@ -26,4 +26,5 @@ spares-plc   b4ea062+   routing       +8.3      0         +7.6   0          n/a 
 spares-fill  b4ea062    routing       +0.9      0         +9.3   0          0      47,631      2026-12-27-spares.rst
 spares-1     06d6b12    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
 spares-2     34fe326    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
+release-1.1  34fe326    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================

@@ -10,7 +10,8 @@ log, report or check rather than write a file without it.
         --make-log MAKE.log --signoff build/signoff --out runs/excerpts/release-1.1 \
         [--release]
 
-With --release it writes the release run's verdict file only.
+With --release it writes the release run's verdict file only, with the
+frozen check's line.
 """
 import argparse
 import json
@@ -116,8 +117,10 @@ def main():
             if figures:
                 lines.append(figures)
             lines.append(verdict)
+        frozen = read(os.path.join(args.signoff, "frozen.log")).splitlines()[1:2]
+        lines += ["frozen check, run by make frozen after the variants:"] + frozen
         lines += ["make signoff's last lines:"] + tail
-        write(args.out, "signoff-release-verdict.txt", header("both variants' record checks and verdicts"), lines)
+        write(args.out, "signoff-release-verdict.txt", header("both variants' record checks and verdicts, and the frozen check"), lines)
         return
 
     reps = {variant: report(args.signoff, f"full_{variant}") for variant in VARIANTS}
