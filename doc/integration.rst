@@ -212,13 +212,16 @@ reset       minimum length a reset of this domain alone
                            ``rsp*_valid`` fall within 4 cycles of ``rst_n`` falling and stay
                            low until 2 to 6 cycles after it rises. AHB accesses that need the
                            core end with ERROR from 6 ``hclk`` cycles after the fall until the
-                           rise, and so does one in flight when the reset began. They work
-                           again 6 ``hclk`` and 6 ``clk`` cycles after the rise.
+                           rise, and work again 6 ``hclk`` and 6 ``clk`` cycles after it. An
+                           access in flight when ``rst_n`` falls ends OKAY if the core finished
+                           it before its reset. Otherwise it ends with ERROR, and a write may or
+                           may not have taken effect, never in part.
 ``hresetn`` 8 ``hclk``     Returns the host interface to idle. ``ahb_hreadyout`` is high and
             cycles         ``ahb_hresp`` OKAY from 4 cycles after the fall, and no transfer is
-                           taken while the reset is low. An access that the core had already
-                           taken is completed there (a write takes effect), but its result is
-                           not reported. Traffic on the request and reply ports goes on.
+                           taken while the reset is low. An access in flight when ``hresetn``
+                           falls is carried out whole by the core or not at all, never twice,
+                           and its result is not reported. Traffic on the request and reply
+                           ports goes on.
 =========== ============== =====================================================================
 
 After both resets have ended and 6 cycles of each clock have passed, the
@@ -398,11 +401,12 @@ SRAM models
 
 The 26 SRAMs are the kit's fakeram macros, whose Liberty views hold a typical
 corner only. Sign-off times them at every corner from that view with a 10%
-derate, so slack figures on paths through the SRAMs are estimates. Every port
-is registered, so no arc of the timing models passes through an SRAM. Their
-power is the specification's estimate per macro, and the drop that it causes
-is an estimate too. The kit has no layout for them, so the GDS holds them as
-empty cells, and the chip's GDS must supply their layout.
+derate, so slack figures on paths through the SRAMs are estimates. A flop
+stands between every port and every SRAM, so no arc of the timing models
+passes through an SRAM. Their power is the specification's estimate per macro,
+and the drop that it causes is an estimate too. The kit has no layout for
+them, so the GDS holds them as empty cells, and the chip's GDS must supply
+their layout.
 
 Hand-off views
 ==============

@@ -47,7 +47,8 @@ port                              dir   width   clock     meaning
 ================================= ===== ======= ========= ===================================================
 
 In functional use ``test_mode`` and ``scan_en`` are 0 and the scan clocks and
-``scan_in`` are held low.
+``scan_in`` are held low. ``hclk`` may stop between AHB transfers. The core
+does not need it.
 
 Request and reply ports
 =======================
@@ -64,9 +65,10 @@ frame editor takes them.
 * Replies on one port leave in the order of that port's requests. Between
   ports the order is free.
 * The two ports of a lane share it: when both offer requests, the lane takes
-  them alternately, so each gets half the lane's rate. A reply port that is
-  not ready holds its lane's builder, and so, after the buffers fill, both
-  request ports of that lane. The other lane is not held.
+  them alternately, so each gets half the lane's rate. Which port goes first
+  after reset is free. A reply port that is not ready holds its lane's
+  builder, and so, after the buffers fill, both request ports of that lane.
+  The other lane is not held.
 * While ``CONTROL.STOP`` is set, or the core is in reset, every
   ``req``\ p\ ``_ready`` is low. Requests already accepted are still answered.
 
@@ -85,14 +87,16 @@ size, an address not in the map below, a write to a read-only register, or a
 refused access ends with the two-cycle ERROR response and changes nothing.
 
 Registers in the ``hclk`` domain answer with no wait states. Registers in the
-core domain, and the ``COMMAND`` register, hold ``ahb_hreadyout`` low while
-the access crosses into ``clk`` and back. There is no combinational path from
-any AHB input to any AHB output.
+core domain, and writes of ``COMMAND``, hold ``ahb_hreadyout`` low while the
+access crosses into ``clk`` and back. A read of ``COMMAND`` has no wait state,
+also during ``rst_n``. There is no combinational path from any AHB input to
+any AHB output.
 
 Register map
 ------------
 
-Offsets are in ``ahb_haddr[11:0]``; upper address bits are ignored.
+Offsets are in ``ahb_haddr[11:0]``; upper address bits are ignored. Bits that
+the map does not name read 0 and are ignored when written.
 
 ======= ==================== ====== ====== ===============================================================
 offset  register             access domain meaning
@@ -103,7 +107,11 @@ offset  register             access domain meaning
 0x008   ``STATUS``           RO     clk    bit 0 ``IDLE``: ``STOP`` is set and no request is in the lanes'
                                            admission, search, range or host-state stages; bit 1 ``STOP``
 0x00C   ``MAC_BASE_HI``      RW     clk    host MAC bits 47:16. Reset 0.
-0x010   ``MAC_BASE_LO``      RW     clk    bits 3:0: host MAC bits 15:12; other bits read 0. Reset 0.
+0x010   ``MAC_BASE_LO``      RW     clk    bits 3:0: host MAC bits 15:12. Reset 0. A reply takes
+                                           ``MAC_BASE`` as it stands when the reply is built, so
+                                           replies of requests in flight during a write may carry the
+                                           old or the new value, or a mix while only one half is
+                                           written.
 0x014   ``NOW``              RW     clk    time counter, see below. Reset 0.
 0x020   ``DATA0``            RW     hclk   staging bits 31:0
 0x024   ``DATA1``            RW     hclk   staging bits 63:32
@@ -142,6 +150,7 @@ bits     field
 31:28    target: 0 tree key (flops), 1 level 5, 2 level 6, 3 level 7, 4 range record, 5 host record
 24       1 write, 0 read
 11:0     index
+others   ignored and read back as written
 ======== =======================================================================
 
 ================== ============ ==================================================================
@@ -165,8 +174,9 @@ record is never seen or written in part.
 
 The access ends with an AHB error, and changes nothing, when the target is 6
 or more, the index is out of range, the core is in reset, or the target is a
-table (0 to 4) while ``STATUS.IDLE`` is 0. A table write goes to both lanes'
-copies; a table read returns lane 0's copy.
+table (0 to 4) while ``STATUS.IDLE`` is 0. An access that is under way when
+``rst_n`` falls may still have taken effect, as `Resets`_ describes. A table
+write goes to both lanes' copies; a table read returns lane 0's copy.
 
 Where requests meet
 ===================
@@ -180,8 +190,9 @@ requests of both lanes for one host              Applied one at a time in grant 
                                                  alternating priority decide). Each sees every update granted before it,
                                                  so the final record equals that of some serial order that keeps each
                                                  lane's order. ``seq`` values in the replies show the order taken.
-both lanes want one bank in one cycle            One is granted, the other waits a cycle (and counts a conflict). After a
-                                                 contention the other lane wins the next one.
+both lanes want one bank in one cycle            One is granted, the other waits a cycle (and counts a conflict). One
+                                                 priority serves all banks: the lane that lost the last contention on
+                                                 any bank wins the next one.
 software host access against traffic             Applied at its grant, in a free order against the lanes; whole record at
                                                  once. A read returns the record with all updates granted before it. It is
                                                  granted within 20 ``clk`` cycles of reaching the arbiter, even against
@@ -207,15 +218,18 @@ reset              minimum length    seen at the ports
                    cycles            and stay low until 2 to 6 cycles after ``rst_n`` rises. Requests accepted
                                      before then and not yet answered are lost without a reply. AHB accesses
                                      that need the core end with ERROR from 6 ``hclk`` cycles after ``rst_n``
-                                     falls until it rises, and one in flight at the start of the reset ends with
-                                     ERROR. In the 6 ``hclk`` and 6 ``clk`` cycles after the rise an access may
-                                     end either way; after them it works. Tables, tree keys and host records keep their
+                                     falls until it rises. An access in flight when ``rst_n`` falls ends OKAY
+                                     if the core finished it before its reset. Otherwise it ends with ERROR,
+                                     and a write may or may not have taken effect, never in part. In the 6
+                                     ``hclk`` and 6 ``clk`` cycles after the rise an access may end either way;
+                                     after them it works. Tables, tree keys and host records keep their
                                      contents, except for host updates still in the write buffers (at most one
                                      per bank). ``CONTROL``, ``MAC_BASE``, ``NOW`` and counters are reset.
 ``hresetn``        8 ``hclk``        ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from 4 cycles after
-                   cycles            ``hresetn`` falls. No transfer is taken while it is low. An access that the
-                                     core had already taken is completed there (a write takes effect), but its
-                                     result is not reported. Traffic on the request and reply ports continues.
+                   cycles            ``hresetn`` falls. No transfer is taken while it is low. An access in
+                                     flight when ``hresetn`` falls is carried out whole by the core or not at
+                                     all, never twice, and its result is not reported. Traffic on the request
+                                     and reply ports continues.
 both               both lengths      As both rows. Once both have ended and 6 cycles of each clock have passed,
                                      the first AHB transfer and the first request are taken normally.
 ================== ================= ===========================================================================

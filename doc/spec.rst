@@ -26,6 +26,7 @@ A request enters on one of four valid/ready ports (``req0`` to ``req3``) on
 the west edge. Ports 0 and 1 feed lane 0 and ports 2 and 3 feed lane 1. With
 ``LANES`` = 1 all four ports feed lane 0. Each lane accepts at most one request
 a cycle and alternates (round robin) between its ports when both have one.
+Which port goes first after reset is free.
 
 In its lane a request goes through these units in order:
 
@@ -270,8 +271,9 @@ cycle, for each bank:
    counting only the cycles that a lane won would let an eviction pattern
    starve it (the pipeline model shows a lane alternating two hosts of one
    bank keeping it waiting 31 cycles).
-#. Otherwise a lane is granted. When both lanes want the bank, the lane that
-   did not win their last contention wins, and the host access waits.
+#. Otherwise a lane is granted. When both lanes want the bank, the host
+   access waits. One priority serves all banks: the lane that lost the last
+   contention on any bank wins the next one.
 #. Otherwise the host access is granted.
 
 A grant is given whether or not the access reads the macro, so two accesses to
@@ -523,9 +525,18 @@ ports           input delay    output delay    room left in the 689.7 ps period
 =============== ============== =============== ======================================
 
 (The room is the period less the budget and the 20.7 ps setup uncertainty.)
-Every port is registered, with no logic ahead of its input flop or behind its
-output flop, and the valid/ready slices register ready too. The AHB slave has
-no combinational path from an input to an output.
+Every output leaves from a flop, and the valid/ready slices register ready
+too. Some inputs reach logic before their first flop, which uses part of the
+room given for them:
+
+* ``rsp*_ready`` selects the reply buffer's next count, read pointer and slice
+  valid, and drives the enables of the reply slices' clock gates.
+* ``req*_valid`` goes through the request slice's push logic into its count
+  and ready.
+* The AHB inputs pass through the address decode and the ``DATA`` read-back
+  forwarding.
+
+The AHB slave has no combinational path from an input to an output.
 
 Port drivers and loads, for timing:
 
@@ -575,12 +586,16 @@ reset                        minimum length         effect
                                                     ``req*_ready`` and ``rsp*_valid`` are low from the
                                                     first cycle of the internal reset until 2 cycles after
                                                     it ends. Host-interface accesses that need the core end
-                                                    with an AHB error while it is in reset, including one
-                                                    that was in flight when the reset began.
+                                                    with an AHB error while it is in reset. An access in
+                                                    flight when ``rst_n`` falls ends OKAY if the core
+                                                    finished it before its reset. Otherwise it ends with
+                                                    ERROR, and a write may or may not have taken effect,
+                                                    never in part.
 ``hresetn`` alone            8 ``hclk`` cycles      Host interface returns to idle and ``ahb_hreadyout``
-                                                    is high. A table or host access that the core has
-                                                    already taken is completed by the core. Traffic is
-                                                    not affected.
+                                                    is high. An access in flight when ``hresetn`` falls
+                                                    is carried out whole by the core or not at all, never
+                                                    twice, and its result is not reported. Traffic is not
+                                                    affected.
 both                         both lengths           as both rows
 ============================ ====================== =========================================================
 
