@@ -216,12 +216,15 @@ reset       minimum length a reset of this domain alone
                            access in flight when ``rst_n`` falls ends OKAY if the core finished
                            it before its reset. Otherwise it ends with ERROR, and a write may or
                            may not have taken effect, never in part.
-``hresetn`` 8 ``hclk``     Returns the host interface to idle. ``ahb_hreadyout`` is high and
-            cycles         ``ahb_hresp`` OKAY from 4 cycles after the fall, and no transfer is
-                           taken while the reset is low. An access in flight when ``hresetn``
-                           falls is carried out whole by the core or not at all, never twice,
-                           and its result is not reported. Traffic on the request and reply
-                           ports goes on.
+``hresetn`` 8 ``hclk``     Returns the host interface to idle. A transfer whose address phase is
+            cycles         sampled from the 3rd ``hclk`` edge after the fall to the 4th after the
+                           rise (the 5th where the rise lies close to an edge) ends with the
+                           two-cycle ERROR response and changes nothing, and later ones are taken
+                           normally. Apart from that response, ``ahb_hreadyout`` is high and
+                           ``ahb_hresp`` OKAY from 4 cycles after the fall. An access in flight
+                           when ``hresetn`` falls is carried out whole by the core or not at all,
+                           never twice, and its result is not reported. Traffic on the request
+                           and reply ports goes on.
 =========== ============== =====================================================================
 
 After both resets have ended and 6 cycles of each clock have passed, the

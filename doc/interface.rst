@@ -225,11 +225,14 @@ reset              minimum length    seen at the ports
                                      after them it works. Tables, tree keys and host records keep their
                                      contents, except for host updates still in the write buffers (at most one
                                      per bank). ``CONTROL``, ``MAC_BASE``, ``NOW`` and counters are reset.
-``hresetn``        8 ``hclk``        ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from 4 cycles after
-                   cycles            ``hresetn`` falls. No transfer is taken while it is low. An access in
-                                     flight when ``hresetn`` falls is carried out whole by the core or not at
-                                     all, never twice, and its result is not reported. Traffic on the request
-                                     and reply ports continues.
+``hresetn``        8 ``hclk``        A transfer whose address phase is sampled from the 3rd ``hclk`` edge after
+                   cycles            ``hresetn`` falls to the 4th edge after it rises (the 5th where the rise
+                                     lies close to an edge) ends with the two-cycle ERROR response and changes
+                                     nothing. Later transfers are taken normally. Apart from such an ERROR
+                                     response, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from 4 cycles
+                                     after ``hresetn`` falls. An access in flight when ``hresetn`` falls is
+                                     carried out whole by the core or not at all, never twice, and its result
+                                     is not reported. Traffic on the request and reply ports continues.
 both               both lengths      As both rows. Once both have ended and 6 cycles of each clock have passed,
                                      the first AHB transfer and the first request are taken normally.
 ================== ================= ===========================================================================

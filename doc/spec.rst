@@ -591,11 +591,17 @@ reset                        minimum length         effect
                                                     finished it before its reset. Otherwise it ends with
                                                     ERROR, and a write may or may not have taken effect,
                                                     never in part.
-``hresetn`` alone            8 ``hclk`` cycles      Host interface returns to idle and ``ahb_hreadyout``
-                                                    is high. An access in flight when ``hresetn`` falls
-                                                    is carried out whole by the core or not at all, never
-                                                    twice, and its result is not reported. Traffic is not
-                                                    affected.
+``hresetn`` alone            8 ``hclk`` cycles      Host interface returns to idle. Its internal reset
+                                                    is seen from the 3rd ``hclk`` edge after the fall to
+                                                    the 4th after the rise (the 5th where the rise lies
+                                                    close to an edge). A transfer sampled at those edges
+                                                    ends with the two-cycle ERROR response and changes
+                                                    nothing, and later ones are taken normally. Apart
+                                                    from that response, ``ahb_hreadyout`` is high and
+                                                    ``ahb_hresp`` OKAY from 4 cycles after the fall. An
+                                                    access in flight when ``hresetn`` falls is carried
+                                                    out whole by the core or not at all, never twice, and
+                                                    its result is not reported. Traffic is not affected.
 both                         both lengths           as both rows
 ============================ ====================== =========================================================
 
