@@ -1,5 +1,6 @@
 # Reads the spare cell map back against the netlist view and the finished DEF,
-# and checks that every spare is tied off and unused
+# and checks that every spare that the map calls free is tied off and unused,
+# and that every one that it calls used is wired
 
 source [file dirname [info script]]/views_common.tcl
 set dir $::env(VIEWS_BUILD)
@@ -26,7 +27,7 @@ proc tie_net {name pin} {
 }
 
 # Map
-set columns {instance cell group x_um y_um orient}
+set columns {instance cell group x_um y_um orient use}
 set map [open $spare_map]
 set title [gets $map]
 set header [split [gets $map] \t]
@@ -37,13 +38,14 @@ if {$header ne $columns} {
     fail "$map_name: header {$header}, not {$columns}"
 }
 set rows [dict create]
+set uses [dict create]
 set groups [dict create]
 set unparsed 0
 set twice {}
 while {[gets $map line] >= 0} {
     set row [split $line \t]
-    lassign $row name cell group x y orient
-    if {[llength $row] != 6 || ![regexp {^spare_g(\d+)_\w+$} $name -> name_group] || ![string is integer -strict $group]
+    lassign $row name cell group x y orient use
+    if {[llength $row] != 7 || $use ni {free used tie} || ($use eq "tie") != [string match *_tie_* $name] || ![regexp {^spare_g(\d+)_\w+$} $name -> name_group] || ![string is integer -strict $group]
         || [scan $name_group %d] != $group || ![string is double -strict $x] || ![string is double -strict $y]
         || $orient ni [dict values $def_orients]} {
         incr unparsed
@@ -54,6 +56,7 @@ while {[gets $map line] >= 0} {
         continue
     }
     dict set rows $name [list $cell $x $y $orient]
+    dict set uses $name $use
     dict lappend groups $group $cell
 }
 close $map
@@ -229,8 +232,22 @@ if {[llength $unlisted]} {
 set wrong_ties {}
 set driving {}
 set clocked {}
+set unwired {}
 dict for {name cell} $netlist_cells {
     set pins [dict get $netlist_pins $name]
+    if {[dict exists $uses $name] && [dict get $uses $name] eq "used"} {
+        set wired 0
+        dict for {pin type} [master_pins $cell] {
+            set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+            if {[lindex $type 0] eq "INPUT" && $net ne [tie_net $name $pin]} {
+                set wired 1
+            }
+        }
+        if {!$wired} {
+            lappend unwired "$name in $top.v"
+        }
+        continue
+    }
     dict for {pin type} [master_pins $cell] {
         lassign $type direction use
         set net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
@@ -252,6 +269,19 @@ dict for {name cell} $netlist_cells {
     }
 }
 dict for {name inst} $def_spares {
+    if {[dict exists $uses $name] && [dict get $uses $name] eq "used"} {
+        set wired 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne [tie_net $name [[$iterm getMTerm] getName]])} {
+                set wired 1
+            }
+        }
+        if {!$wired} {
+            lappend unwired "$name in the DEF"
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -280,7 +310,7 @@ dict for {name inst} $def_spares {
     }
 }
 foreach {what names} [list "inputs or tie outputs not on their group's tie net" $wrong_ties \
-    "outputs not open" $driving "clock pins on a clock net" $clocked] {
+    "outputs not open" $driving "clock pins on a clock net" $clocked "used in the map but tied off" $unwired] {
     if {[llength $names]} {
         fail "spare pins: [llength $names] $what, such as [join [lrange $names 0 1] {, }]"
     }

@@ -54,8 +54,8 @@ fi
 for name in "${steps[@]}"; do
     case $name in
         lint)        step lint make lint ;;
-        function)    step function signoff run signoff/viola_hpr.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci-function ;;
-        flow)        step flow make spares THREADS="$THREADS" || flow_failed=1 ;;
+        function)    step function sh -c "make eco_source && signoff run signoff/viola_hpr_eco.toml -j $THREADS --only lock,design,bench,mutants,coverage --out build/signoff/ci-function" ;;
+        flow)        step flow make eco THREADS="$THREADS" || flow_failed=1 ;;
         slack)       step slack python3 scripts/check_slack.py --scene func/SS build/flow/place/place.log signoff/pending ;;
         routed)      after_route routed make check_route THREADS="$THREADS" ;;
         equiv)       step equiv make equiv THREADS="$THREADS" ;;
