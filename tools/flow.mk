@@ -68,12 +68,35 @@ $(ROUTE_DEF): $(ROUTE_DIR)/inputs.sha
 	@grep '^route:\|GRT-9011\|GRT-9038\|^worst slack\|^tns' $(ROUTE_DIR)/route.log | tail -n 12
 
 # Spare cells in the filler space, with their tie wiring
-$(LAYOUT_DIR)/inputs.sha: $(ROUTE_DEF) FORCE
+$(SPARES_DIR)/inputs.sha: $(ROUTE_DEF) FORCE
 	$(call stamp,$@,$(ROUTE_DIR)/route.odb $(FLOW_SCRIPTS) flow/spares.tcl flow/spare_cells.tcl tools/laypnr_hooks.tcl $(SDC_FILES),$(TOOL_VERSIONS))
 
+$(SPARES_DEF): $(SPARES_DIR)/inputs.sha
+	$(RUN) spares $(SPARES_DIR)/spares.log $(LAYPNR_RUN) flow/spares.tcl
+	@grep '^spares: [0-9]\|^spares: farthest\|^worst slack\|^tns' $(SPARES_DIR)/spares.log
+
+# Metal-only ECO with the spares
+$(LAYOUT_DIR)/inputs.sha: $(SPARES_DEF) FORCE
+	$(call stamp,$@,$(SPARES_DB) $(FLOW_SCRIPTS) flow/eco_ahb_reset.tcl tools/laypnr_hooks.tcl $(SDC_FILES),$(TOOL_VERSIONS))
+
 $(LAYOUT_DEF): $(LAYOUT_DIR)/inputs.sha
-	$(RUN) spares $(LAYOUT_DIR)/spares.log $(LAYPNR_RUN) flow/spares.tcl
-	@grep '^spares: [0-9]\|^spares: farthest\|^worst slack\|^tns' $(LAYOUT_DIR)/spares.log
+	$(RUN) eco $(LAYOUT_DIR)/eco.log $(LAYPNR_RUN) flow/eco_ahb_reset.tcl
+	@grep '^eco: [0-9]\|^worst slack\|^tns' $(LAYOUT_DIR)/eco.log
+
+# Synthesis of the ECO's RTL, the reference of sign-off's equivalence check
+ECO_SYNTH_DIR := $(FLOW_BUILD)/eco_synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+.PHONY: eco_synth
+eco_synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN_JSON) FORCE
+	$(call stamp,$@,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES),$(TOOL_VERSIONS) LANES=$(LANES) leak=$(SYNTH_LEAK_PRICE))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_INCLUDE="$(ECO_RTL_INCLUDES)" \
+	SYNTH_PARAMETERS="$(if $(LANES),LANES=$(LANES))" SYNTH_SDC=constraints/func.sdc SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(RUN) eco_synth $(ECO_SYNTH_DIR)/synth.log $(GATESYN) tools/synth.tcl
+	@grep 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
 
 # GDS
 # KLayout merges the routed DEF with the cells' layouts. The LEF paths of the
@@ -85,18 +108,23 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
 	$(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FINAL_DIR)/inputs.sha: $(LAYOUT_DEF) FORCE
-	$(call stamp,$@,$(LAYOUT_DEF) scripts/gds_pins.py,$(shell $(KLAYOUT) -v 2>&1))
+# $(call gds_rules,FOLDER,DEF,GDS)
+define gds_rules
+$(1)/inputs.sha: $(2) FORCE
+	$$(call stamp,$$@,$(2) scripts/gds_pins.py,$$(shell $$(KLAYOUT) -v 2>&1))
 
-$(GDS): $(FINAL_DIR)/inputs.sha
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(FINAL_DIR)/$(TOP).lyt --lef-files $(KIT_LEFS) --reference-dir $(LAYOUT_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' $(RUN) gds_merge $(FINAL_DIR)/gds_merge.log $(KLAYOUT) -zz -rd design_name=$(TOP) \
-		-rd in_def=$(LAYOUT_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
-		-rd tech_file=$(FINAL_DIR)/$(TOP).lyt -rd out_file=$(FINAL_DIR)/merged.gds -r $(FLOW_HOME)/util/def2stream.py
-	$(RUN) gds_pins $(FINAL_DIR)/gds_pins.log $(KLAYOUT) -zz -rd in_gds=$(FINAL_DIR)/merged.gds -rd out_gds=$@ -r scripts/gds_pins.py
-	rm -f $(FINAL_DIR)/merged.gds
-	@cat $(FINAL_DIR)/gds_pins.log
+$(3): $(1)/inputs.sha
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(1)/$$(TOP).lyt --lef-files $$(KIT_LEFS) --reference-dir $$(dir $(2))
+	GDS_ALLOW_EMPTY='fakeram.*' $$(RUN) gds_merge $(1)/gds_merge.log $$(KLAYOUT) -zz -rd design_name=$$(TOP) \
+		-rd in_def=$(2) -rd in_files="$$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(1)/$$(TOP).lyt -rd out_file=$(1)/merged.gds -r $$(FLOW_HOME)/util/def2stream.py
+	$$(RUN) gds_pins $(1)/gds_pins.log $$(KLAYOUT) -zz -rd in_gds=$(1)/merged.gds -rd out_gds=$$@ -r scripts/gds_pins.py
+	rm -f $(1)/merged.gds
+	@cat $(1)/gds_pins.log
+endef
+$(eval $(call gds_rules,$(FINAL_DIR),$(LAYOUT_DEF),$(GDS)))
+$(eval $(call gds_rules,$(patsubst %/,%,$(dir $(SPARES_GDS))),$(SPARES_DEF),$(SPARES_GDS)))
 
 # Insertion delay and skew of clk at each corner in func and capture mode, on
 # the extracted routed layout, and the clock-path slew in every mode where the
@@ -208,7 +236,7 @@ $(FLOW_BUILD)/equiv/equiv.done: $(FLOW_BUILD)/equiv/inputs.sha
 	@grep -h 'Verdict' $(EQUIV_DIR)/equiv.log
 	touch $@
 
-# Equivalence of the routed netlist with the RTL
+# Equivalence of the finished netlist with the ECO's RTL
 # The chains are stitched in the layout, so scan_en is held at 0, and
 # scan_out, which the RTL ties low, is taken off the reference and off a copy
 # of the netlist. Fillers and taps have no pins and are dropped.
@@ -216,14 +244,14 @@ EQUIV_ROUTE_DIR = $(shell readlink -f $(FLOW_BUILD))/equiv_route
 ROUTE_NETLIST := $(LAYOUT_DIR)/$(TOP).v
 SCAN_OUTPUTS := scan_out
 
-$(FLOW_BUILD)/equiv_route/inputs.sha: $(LAYOUT_DEF) FORCE
-	$(call stamp,$@,$(ROUTE_NETLIST) $(RTL_FILES) scripts/remove_ports.py,$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>&1 | head -1))
+$(FLOW_BUILD)/equiv_route/inputs.sha: $(LAYOUT_DEF) $(ECO_DESIGN_JSON) FORCE
+	$(call stamp,$@,$(ROUTE_NETLIST) $(ECO_RTL_FILES) scripts/remove_ports.py,$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>&1 | head -1))
 
 $(FLOW_BUILD)/equiv_route/equiv.done: $(FLOW_BUILD)/equiv_route/inputs.sha
 	rm -rf $(EQUIV_ROUTE_DIR)/in && mkdir -p $(EQUIV_ROUTE_DIR)/in
 	$(RUN) reference $(EQUIV_ROUTE_DIR)/reference.log $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) \
-		$(addprefix -I ,$(RTL_INCLUDES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-		-o $(EQUIV_ROUTE_DIR)/in/ref.v --findings $(EQUIV_ROUTE_DIR)/in/ref.findings $(RTL_FILES)
+		$(addprefix -I ,$(ECO_RTL_INCLUDES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+		-o $(EQUIV_ROUTE_DIR)/in/ref.v --findings $(EQUIV_ROUTE_DIR)/in/ref.findings $(ECO_RTL_FILES)
 	python3 scripts/remove_ports.py $(addprefix --port ,$(SCAN_OUTPUTS)) $(ROUTE_NETLIST) $(EQUIV_ROUTE_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_ROUTE_DIR)/in/stages
 	{ $(EQUIV_JOB) \

@@ -80,10 +80,13 @@ lint:
 # from a few cycles into the reset on. XCHECK_ARGS=+xcheck_no_reset keeps
 # both resets high, and the run must then fail.
 XCHECK_ARGS ?=
+# XCHECK_ROOT holds the rtl/, tb/ and model/ folders that it runs: an ECO's
+# source copy, as make signoff sets it, or the work tree.
+XCHECK_ROOT ?= .
 xcheck:
 	@mkdir -p $(SIM_BUILD)/poppy
-	poppy sim $(SIM_SOURCES) --top viola_hpr_tb --seed $(BENCH_SEED) --threads $(SIM_THREADS) \
-	  --build-threads $(SIM_THREADS) +test=xcheck $(XCHECK_ARGS) +period_ns=$(PERIOD_NS) \
+	(cd $(XCHECK_ROOT) && poppy sim $(SIM_SOURCES) --top viola_hpr_tb --seed $(BENCH_SEED) --threads $(SIM_THREADS) \
+	  --build-threads $(SIM_THREADS) +test=xcheck $(XCHECK_ARGS) +period_ns=$(PERIOD_NS)) \
 	  > $(SIM_BUILD)/poppy/xcheck.log 2>&1; \
 	status=$$?; tail -n 1 $(SIM_BUILD)/poppy/xcheck.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(SIM_BUILD)/poppy/xcheck.log | grep -qx 'BENCH PASS'

@@ -165,9 +165,9 @@ test "$$(grep -c '^check_views: FAIL [^,]' $(VIEWS_CASES_DIR)/no_ground.log)" = 
 @echo "views_cases: the model without its ground pin refused"
 endef
 
-# A copy of the spare map in which one flop sits a site east of its place,
-# beside a link to the netlist, so that the spare check can refuse it for that
-# row alone
+# Copies of the spare map in which one flop sits a site east of its place, or
+# is called used while it is tied off, each beside a link to the netlist, so
+# that the spare check can refuse it for that row alone
 SPARE_CASE_CELL := spare_g07_DFFHQNx1_0
 define spares_case
 python3 tests/cases/spare_moved.py $(VIEWS_BUILD) $(VIEWS_CASES_DIR)/spare_moved $(TOP) $(SPARE_CASE_CELL)
@@ -178,4 +178,11 @@ grep -q '^check_views: FAIL $(TOP)_spares.tsv: 1 cells not where the DEF places 
   $(VIEWS_CASES_DIR)/spare_moved/work/check_views_spares.log
 test "$$(grep -c '^check_views: FAIL [^,]' $(VIEWS_CASES_DIR)/spare_moved/work/check_views_spares.log)" = 1
 @echo "views_cases: the spare map with a moved cell refused"
+python3 tests/cases/spare_marked_used.py $(VIEWS_BUILD) $(VIEWS_CASES_DIR)/spare_marked_used $(TOP) $(SPARE_CASE_CELL)
+@if ( $(call check_spares_in,$(VIEWS_CASES_DIR)/spare_marked_used) ) > $(VIEWS_CASES_DIR)/spare_marked_used.log 2>&1; then \
+  echo "views_cases: check_views passed a spare map that calls a tied-off cell used"; exit 1; fi
+grep -q '^check_views: FAIL spare pins: 2 used in the map but tied off, such as $(SPARE_CASE_CELL) in' \
+  $(VIEWS_CASES_DIR)/spare_marked_used/work/check_views_spares.log
+test "$$(grep -c '^check_views: FAIL [^,]' $(VIEWS_CASES_DIR)/spare_marked_used/work/check_views_spares.log)" = 1
+@echo "views_cases: the spare map that calls a tied-off cell used refused"
 endef
