@@ -44,7 +44,7 @@ FLOW_SCRIPTS := flow/settings.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth floorplan pdn place cts route spares eco eco_source final final_spares picture floorplan_picture early early_ir check_floorplan check_route check_clock check_cells equiv equiv_route signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route spares eco eco_source final final_spares picture floorplan_picture early early_ir check_floorplan check_route check_clock check_cells equiv equiv_route equiv_eco signoff clean FORCE
 all: place
 
 # Content stamps
@@ -98,6 +98,7 @@ final_spares: $(SPARES_GDS)
 early_ir: $(FLOW_BUILD)/early_ir/drop.txt
 equiv: $(FLOW_BUILD)/equiv/equiv.done
 equiv_route: $(FLOW_BUILD)/equiv_route/equiv.done
+equiv_eco: $(FLOW_BUILD)/equiv_eco/equiv.done
 
 # Picture of the routed block
 $(FLOW_BUILD)/picture/inputs.sha: $(PICTURE_DEF) FORCE

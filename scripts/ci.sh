@@ -48,7 +48,7 @@ after_route() {
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-    steps=(lint function flow slack routed equiv equiv_route early floorplan)
+    steps=(lint function flow slack routed equiv equiv_route equiv_eco early floorplan)
 fi
 
 for name in "${steps[@]}"; do
@@ -60,6 +60,7 @@ for name in "${steps[@]}"; do
         routed)      after_route routed make check_route THREADS="$THREADS" ;;
         equiv)       step equiv make equiv THREADS="$THREADS" ;;
         equiv_route) after_route equiv_route make equiv_route THREADS="$THREADS" ;;
+        equiv_eco)   after_route equiv_eco make equiv_eco THREADS="$THREADS" ;;
         early)       step early make early ;;
         floorplan)   after_route floorplan make check_floorplan ;;
         *)           echo "unknown step $name"; failed=$((failed + 1)); failures+=("$name") ;;
