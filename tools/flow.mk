@@ -236,30 +236,43 @@ $(FLOW_BUILD)/equiv/equiv.done: $(FLOW_BUILD)/equiv/inputs.sha
 	@grep -h 'Verdict' $(EQUIV_DIR)/equiv.log
 	touch $@
 
-# Equivalence of the finished netlist with the ECO's RTL
+# Equivalence of a routed netlist with its RTL:
+# $(call equiv_routed,NAME,NETLIST,DEF,RTL_FILES,RTL_INCLUDES,INPUTS,HINTS_COMMAND,HINTS_FILES)
 # The chains are stitched in the layout, so scan_en is held at 0, and
 # scan_out, which the RTL ties low, is taken off the reference and off a copy
-# of the netlist. Fillers and taps have no pins and are dropped.
-EQUIV_ROUTE_DIR = $(shell readlink -f $(FLOW_BUILD))/equiv_route
-ROUTE_NETLIST := $(LAYOUT_DIR)/$(TOP).v
+# of the netlist. Fillers and taps have no pins and are dropped. The stages of
+# the synthesis, which HINTS_COMMAND copies from the synthesis folder, guide
+# the search.
 SCAN_OUTPUTS := scan_out
+define equiv_routed
+$$(FLOW_BUILD)/$(1)/inputs.sha: $(3) $(6) FORCE
+	$$(call stamp,$$@,$(2) $(4) $(8) scripts/remove_ports.py,$$(TOOL_VERSIONS) $$(shell $$(EQCHECK) --version 2>&1 | head -1))
 
-$(FLOW_BUILD)/equiv_route/inputs.sha: $(LAYOUT_DEF) $(ECO_DESIGN_JSON) FORCE
-	$(call stamp,$@,$(ROUTE_NETLIST) $(ECO_RTL_FILES) scripts/remove_ports.py,$(TOOL_VERSIONS) $(shell $(EQCHECK) --version 2>&1 | head -1))
-
-$(FLOW_BUILD)/equiv_route/equiv.done: $(FLOW_BUILD)/equiv_route/inputs.sha
-	rm -rf $(EQUIV_ROUTE_DIR)/in && mkdir -p $(EQUIV_ROUTE_DIR)/in
-	$(RUN) reference $(EQUIV_ROUTE_DIR)/reference.log $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) \
-		$(addprefix -I ,$(ECO_RTL_INCLUDES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-		-o $(EQUIV_ROUTE_DIR)/in/ref.v --findings $(EQUIV_ROUTE_DIR)/in/ref.findings $(ECO_RTL_FILES)
-	python3 scripts/remove_ports.py $(addprefix --port ,$(SCAN_OUTPUTS)) $(ROUTE_NETLIST) $(EQUIV_ROUTE_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_ROUTE_DIR)/in/stages
-	{ $(EQUIV_JOB) \
+$$(FLOW_BUILD)/$(1)/equiv.done: $$(FLOW_BUILD)/$(1)/inputs.sha
+	rm -rf $$(REAL_BUILD)/$(1)/in && mkdir -p $$(REAL_BUILD)/$(1)/in
+	$$(RUN) reference $$(REAL_BUILD)/$(1)/reference.log $$(GATESYN) ref --top $$(TOP) $$(addprefix --lib ,$$(SS_LIBS)) \
+		$$(addprefix -I ,$(5)) $$(addprefix --remove-port ,$$(SCAN_OUTPUTS)) \
+		-o $$(REAL_BUILD)/$(1)/in/ref.v --findings $$(REAL_BUILD)/$(1)/in/ref.findings $(4)
+	python3 scripts/remove_ports.py $$(addprefix --port ,$$(SCAN_OUTPUTS)) $(2) $$(REAL_BUILD)/$(1)/in/netlist.v
+	$(7) $$(SYNTH_DIR)/stages $$(REAL_BUILD)/$(1)/in/stages
+	{ $$(EQUIV_JOB) \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "ignored_cells: ['FILLER*', 'TAPCELL*', 'DECAP*']"; } > $(EQUIV_ROUTE_DIR)/job.yaml
-	cd $(EQUIV_ROUTE_DIR) && $(CURDIR)/$(RUN) equiv_route $(EQUIV_ROUTE_DIR)/equiv.log $(EQCHECK) --config job.yaml
-	@grep -h 'Verdict' $(EQUIV_ROUTE_DIR)/equiv.log
-	touch $@
+	  echo "ignored_cells: ['FILLER*', 'TAPCELL*', 'DECAP*']"; } > $$(REAL_BUILD)/$(1)/job.yaml
+	cd $$(REAL_BUILD)/$(1) && $$(CURDIR)/$$(RUN) $(1) $$(REAL_BUILD)/$(1)/equiv.log $$(EQCHECK) --config job.yaml
+	@grep -h 'Verdict' $$(REAL_BUILD)/$(1)/equiv.log
+	touch $$@
+endef
+REAL_BUILD = $(shell readlink -f $(FLOW_BUILD))
+
+# Release 1.1's routed netlist, from the spares stage, against the frozen RTL
+$(eval $(call equiv_routed,equiv_route,$(SPARES_DIR)/$(TOP).v,$(SPARES_DEF),$(RTL_FILES),$(RTL_INCLUDES),,cp -r,))
+
+# The finished netlist, with the ECO, against the ECO's RTL. The hints are the
+# frozen synthesis's cell-level stages with the ECO's change written in at its
+# four registers (scripts/eco_hints.py). With the stages as they are, or with
+# those of a synthesis of the ECO's RTL, which differs from the routed netlist
+# nearly everywhere, the search found no answer in 11 to 17 minutes.
+$(eval $(call equiv_routed,equiv_eco,$(LAYOUT_DIR)/$(TOP).v,$(LAYOUT_DEF),$(ECO_RTL_FILES),$(ECO_RTL_INCLUDES),$(ECO_DESIGN_JSON),python3 scripts/eco_hints.py,scripts/eco_hints.py))
 
 # The team's tools must be on PATH
 .PHONY: check-tools
