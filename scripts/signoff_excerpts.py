@@ -8,7 +8,7 @@ log, report or check rather than write a file without it.
 
     scripts/signoff_excerpts.py --run spares-2 --commit 34fe326 \
         --make-log MAKE.log --signoff build/signoff --out runs/excerpts/release-1.1 \
-        [--release]
+        [--frozen frozen_eco] [--release]
 
 With --release it writes the release run's verdict file only, with the
 frozen check's line.
@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", action="store_true")
+    parser.add_argument("--frozen", default="frozen", help="the frozen check's folder and log in --signoff")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     make_log = read(args.make_log)
@@ -117,8 +118,8 @@ def main():
             if figures:
                 lines.append(figures)
             lines.append(verdict)
-        frozen = read(os.path.join(args.signoff, "frozen.log")).splitlines()[1:2]
-        lines += ["frozen check, run by make frozen after the variants:"] + frozen
+        frozen = read(os.path.join(args.signoff, f"{args.frozen}.log")).splitlines()[1:2]
+        lines += [f"frozen check, run by make {args.frozen} after the variants:"] + frozen
         lines += ["make signoff's last lines:"] + tail
         write(args.out, "signoff-release-verdict.txt", header("both variants' record checks and verdicts, and the frozen check"), lines)
         return
@@ -156,11 +157,11 @@ def main():
         lines += [f"note: {note}" for note in check(rep, "ir").get("notes", [])]
         write(args.out, f"signoff-{variant}-ir.txt", header(f"{variant} variant's power and static drop"), lines)
 
-    rep = report(args.signoff, "frozen")
+    rep = report(args.signoff, args.frozen)
     ck = check(rep, "frozen")
     lines = items(rep, "frozen") + [" ".join(f"{name}={value['value']}" for name, value in ck["figures"].items())]
-    lines += read(os.path.join(args.signoff, "frozen.log")).splitlines()[1:]
-    write(args.out, "signoff-frozen.txt", header("the frozen check against release 1.0, run by make frozen after the variants"), lines)
+    lines += read(os.path.join(args.signoff, f"{args.frozen}.log")).splitlines()[1:]
+    write(args.out, "signoff-frozen.txt", header(f"the frozen check, run by make {args.frozen} after the variants"), lines)
 
     own = {
         "check-clock.txt": (r"^clk func SS, extracted", r"^PASS \(shift FF\)"),
