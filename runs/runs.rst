@@ -27,4 +27,9 @@ spares-fill  b4ea062    routing       +0.9      0         +9.3   0          0   
 spares-1     06d6b12    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
 spares-2     34fe326    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
 release-1.1  34fe326    sign-off      +8.3      0         +9.1   0          0      47,631      2026-12-27-spares.rst
+eco-a        deecdc2+   ECO           -97.5     -0.1      +9.3   0          0      47,631      2026-12-28-eco.rst
+eco-b        deecdc2+   ECO           -97.2     -0.1      +9.3   0          0      47,631      2026-12-28-eco.rst
+eco-c        deecdc2+   ECO           +0.9      0         +9.3   0          0      47,631      2026-12-28-eco.rst
+eco-d        deecdc2+   ECO           +0.9      0         +9.3   0          0      47,631      2026-12-28-eco.rst
+eco-1        5cf7a30    sign-off      +7.8      0         +9.1   0          0      47,631      2026-12-28-eco.rst
 ============ ========== ============= ========= ========= ====== ========== ====== =========== ==========================
