@@ -7,9 +7,11 @@ the generator's port parsers and frame editors. The ports and registers are in
 ``doc/interface.rst`` and the function in ``doc/spec.rst``. Every figure here
 is from the routed layout route-02 and names the run or the view that gave it.
 Release 1.1 adds spare cells to that layout and changes nothing else (`Spare
-cells`_); its clean sign-off run spares-2 reads the same power, drop, clock
-and timing figures. Where a figure of the hand-off views differs in release
-1.1, both are given.
+cells`_), and its clean sign-off run spares-2 reads the same power, drop,
+clock and timing figures. Where a figure of the hand-off views differs in
+release 1.1, both are given. Release 1.2 joins 19 of the spares to the host
+interface in metal (`Metal-only changes`_). Its sign-off run eco-1 reads the
+same power, drop, clock and hold figures, and setup +7.8 ps.
 
 Placement in the chip
 =====================
@@ -219,8 +221,9 @@ reset       minimum length a reset of this domain alone
 ``hresetn`` 8 ``hclk``     Returns the host interface to idle. A transfer whose address phase is
             cycles         sampled from the 3rd ``hclk`` edge after the fall to the 4th after the
                            rise (the 5th where the rise lies close to an edge) ends with the
-                           two-cycle ERROR response and changes nothing, and later ones are taken
-                           normally. Apart from that response, ``ahb_hreadyout`` is high and
+                           two-cycle ERROR response and changes nothing. Transfers are taken
+                           normally from the 5th edge after the rise (the 6th). Apart from that
+                           response, ``ahb_hreadyout`` is high and
                            ``ahb_hresp`` OKAY from 4 cycles after the fall. An access in flight
                            when ``hresetn`` falls is carried out whole by the core or not at all,
                            never twice, and its result is not reported. Traffic on the request
@@ -395,8 +398,9 @@ constraint files. It fails unless the worst slack of every port group
 hold at FF) agrees within 1 ps, or neither file gives the group a constrained
 path. It must also refuse a copy of the func SS file in which the request
 inputs' setup budget is 10 ps later, and for that group alone. On route-02,
-and on release 1.1's finished layout (spares-2,
-``runs/excerpts/release-1.1/check-sdc.txt``), every group agrees within
+on release 1.1's finished layout (spares-2,
+``runs/excerpts/release-1.1/check-sdc.txt``) and on release 1.2's (eco-1,
+``runs/excerpts/release-1.2/check-sdc.txt``), every group agrees within
 0.01 ps.
 
 SRAM models
@@ -512,18 +516,23 @@ clock pins included, on the low one. The outputs are open, and every spare is
 FIXED in the DEF.
 
 The spare map view, ``build/views/viola_hpr_spares.tsv``, lists each spare and
-tie cell with its cell, group, lower left corner in um and orientation, as read
-from the finished database. Its first line names the database, by its sha256,
-and the script that wrote it. ``make check_views`` reads the map back against
-the netlist view and the finished DEF. It fails unless every row is an instance
-of its cell at its place and orientation in both, every spare of the netlist
-and of the DEF is listed, every group holds the same cells, each input is on
-its own group's tie net, each tie net has its own tie cell as its only driver
-and no loads outside the group, no output drives a net and no clock pin of a
-spare is on a clock net. It must also refuse a map in which one spare flop sits
-a site east of its place, and for that row alone. ``make check_spares`` runs
-this part and its bad case without the other views. On the layout of the
-spares stage the map passes with 1,449 cells and 138 tie nets.
+tie cell with its cell, group, lower left corner in um, orientation and use,
+as read from the finished database. The use is ``tie`` for a tie cell,
+``used`` for a spare that an input off its group's tie net or a driven output
+joins to the logic, and ``free`` otherwise. Its first line names the database,
+by its sha256, and the script that wrote it. ``make check_views`` reads the
+map back against the netlist view and the finished DEF. It fails unless every
+row is an instance of its cell at its place and orientation in both, every
+spare of the netlist and of the DEF is listed, every group holds the same
+cells, each input of a free spare is on its own group's tie net, each tie net
+has its own tie cell as its only driver and no loads outside the group, no
+output of a free spare drives a net, every used spare has an input off its
+tie net, and no clock pin of a free spare is on a clock net. It must also
+refuse a map in which one spare flop sits a site east of its place, and one
+that calls a tied-off spare used, each for that row alone. ``make
+check_spares`` runs this part and its bad cases without the other views. On
+release 1.2's finished layout the map passes with 1,449 cells: 1,292 free, 19
+used and 138 tie cells.
 
 Metal-only changes
 ------------------
@@ -539,43 +548,49 @@ A spare flop or clock gate that a change uses needs its clock pin taken off
 ``spare_gNN_low`` and joined to a leaf of the clock tree near it. The spare
 flops are not scan flops, so such a flop is outside the scan chains, and test
 coverage of it is lost until the next full release puts it on a chain
-(``doc/scan.rst``). The spare check of ``make check_views`` takes every spare
-to be unused, so it refuses a layout in which a change has used one.
+(``doc/scan.rst``).
+
+Release 1.2 is release 1.1 with one such change, the ECO ahb_reset
+(``runs/2026-12-28-eco.rst``). Its RTL and bench change is
+``eco/ahb_reset.patch``, applied by ``make eco_source`` to a copy of the
+frozen sources in ``build/eco/source``, and ``flow/eco_ahb_reset.tcl`` makes it
+in the layout with 19 combinational spares in groups 8, 13, 19, 20 and 21,
+near the host interface's registers. It uses no spare flop or clock gate,
+so the scan chains are release 1.1's. Sign-off's frozen check against release
+1.1's layout, with ``keep = base_layers``, found no cell added, removed,
+resized or moved and 57 nets rerouted, and the finished netlist is proved
+equal to the patched RTL.
 
 Sign-off
 ========
 
-The block is signed off. ``make signoff`` at commit ``c1777b1`` rebuilt
-every stage from an empty build, reproducing the layout of route-02 byte for
-byte, and ended with status 0: both variants SIGNOFF PASS and every own check
-passed (run closure-2, ``runs/2026-12-26-closure.rst``). Its runs:
+Release 1.2 is signed off. ``make signoff`` at commit ``5cf7a30`` rebuilt
+every stage from an empty build, release 1.1's layout byte for byte and the
+ECO on it, and ended with status 0: both variants of the ECO's configuration
+SIGNOFF PASS, every own check passed, and sign-off's frozen check of the ECO
+against release 1.1's layout passed (run eco-1, ``runs/2026-12-28-eco.rst``).
+Its runs:
 
 ============== ======= ===================================== ==============================================
 run            variant sources                               verdict
 ============== ======= ===================================== ==============================================
-``full_func``  func    commit ``c1777b1``, clean build       SIGNOFF PASS, 28 passed
-``full_shift`` shift   commit ``c1777b1``, clean build       SIGNOFF PASS, 28 passed
-``pw_func``    func    layout of route-02, bench of          power and drop only, both passed (241.2 mW,
-                       ``3d386fe``                           1.63% on VDD, 1.74% on VSS)
-``pw_shift``   shift   layout of route-02, bench of          power and drop only, both passed (27.4 mW,
-                       ``3d386fe``                           0.18% on VDD, 0.20% on VSS)
+``full_func``  func    commit ``5cf7a30``, clean build       SIGNOFF PASS, 28 passed
+``full_shift`` shift   commit ``5cf7a30``, clean build       SIGNOFF PASS, 28 passed
+``frozen_eco`` func    the same build                        frozen check passed, 57 nets rerouted
 ============== ======= ===================================== ==============================================
 
-Release 1.0 is commit ``c1777b1``: ``make signoff SIGNOFF_FLAGS=--release``
-built the same layout again from an empty build and passed both variants
-under the release bars, every recorded figure within 2% (run release-1.0).
-The views for the chip come from that commit's ``make views``, and their
-``MANIFEST.tsv`` names it.
+Each variant passes timing in all three modes at SS, TT and FF (setup
++7.8 ps, hold +9.1 ps), clocks, crossings, structure, equivalence with the
+ECO's synthesis and its RTL, gate simulation of the patched bench, electrical
+limits, power and drop, placement, routing, grid, DRC and LVS. The kit gives
+no antenna rules, so no antenna check was made. The views for the chip come
+from that commit's ``make views``. Their ``MANIFEST.tsv`` names it and notes
+three documents, this one among them, that were edited but not yet committed
+during the run.
 
-An earlier ``make signoff`` at ``b1ba18a`` built the same layout and passed
-both variants too, but its own shift run was killed by the out-of-memory
-killer, so it does not count.
-
-Each of the two runs passes timing in all three modes at SS, TT and FF (setup
-+6.9 ps, hold +9.1 ps), clocks, crossings, structure, equivalence, gate
-simulation, electrical limits, power and drop, placement, routing, grid, DRC
-and LVS. Every own check of ``make signoff`` passed in the same run. The kit
-gives no antenna rules, so no antenna check was made.
+Release 1.1 (``34fe326``) and release 1.0 (``c1777b1``) were signed off the
+same way (runs spares-2 and release-1.1, closure-2 and release-1.0), each with
+a release run under the release bars from an empty build.
 
 Open items and limits:
 

@@ -228,9 +228,9 @@ reset              minimum length    seen at the ports
 ``hresetn``        8 ``hclk``        A transfer whose address phase is sampled from the 3rd ``hclk`` edge after
                    cycles            ``hresetn`` falls to the 4th edge after it rises (the 5th where the rise
                                      lies close to an edge) ends with the two-cycle ERROR response and changes
-                                     nothing. Later transfers are taken normally. Apart from such an ERROR
-                                     response, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from 4 cycles
-                                     after ``hresetn`` falls. An access in flight when ``hresetn`` falls is
+                                     nothing. Transfers are taken normally from the 5th edge after the rise
+                                     (the 6th). Apart from such an ERROR response, ``ahb_hreadyout`` is high
+                                     and ``ahb_hresp`` OKAY from 4 cycles after ``hresetn`` falls. An access in flight when ``hresetn`` falls is
                                      carried out whole by the core or not at all, never twice, and its result
                                      is not reported. Traffic on the request and reply ports continues.
 both               both lengths      As both rows. Once both have ended and 6 cycles of each clock have passed,

@@ -596,8 +596,9 @@ reset                        minimum length         effect
                                                     the 4th after the rise (the 5th where the rise lies
                                                     close to an edge). A transfer sampled at those edges
                                                     ends with the two-cycle ERROR response and changes
-                                                    nothing, and later ones are taken normally. Apart
-                                                    from that response, ``ahb_hreadyout`` is high and
+                                                    nothing. Transfers are taken normally from the 5th
+                                                    edge after the rise (the 6th). Apart from that
+                                                    response, ``ahb_hreadyout`` is high and
                                                     ``ahb_hresp`` OKAY from 4 cycles after the fall. An
                                                     access in flight when ``hresetn`` falls is carried
                                                     out whole by the core or not at all, never twice, and
@@ -740,7 +741,9 @@ take 197 um\ :sup:`2`, 0.98% of the 20,125 um\ :sup:`2` of standard cells, and
 are put into the filler space of the routed layout with only their tie wiring
 added, so the cells, pins and outline of release 1.0 stay where they were.
 The flow and the run record give the choice between this and placing the
-groups before detailed placement.
+groups before detailed placement. Release 1.2 uses 19 of the combinational
+spares for the host interface's reset change (``doc/integration.rst``,
+Metal-only changes), and the spare map view gives the use of each spare.
 
 Power grid and IR drop
 ======================
